@@ -100,11 +100,13 @@ routed-picture: runs/routed.png
 
 # Every stage, then the sign-off run and the project's own checks
 # A failing verdict is printed and returned once the own checks have run too.
-signoff: place gds handoff-views views
+# The bump feed points are taken again from the present power grid first.
+signoff: place gds handoff-views views power-sources
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/xbar.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  status=$${PIPESTATUS[0]}; \
 	  echo "signoff: verdict $$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT).log | tail -1), exit $$status"; \
+	  $(MAKE) --no-print-directory own-power-runs THREADS=$(THREADS) || status=1; \
 	  if [ -f mk/own_checks.mk ]; then $(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
 	  else echo "signoff: FAIL, mk/own_checks.mk is missing, so the own checks cannot run"; status=1; fi; \
 	  exit $$status

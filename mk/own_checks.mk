@@ -45,10 +45,10 @@ define own_must_fail
 	@echo "$(1)-selftest: PASS, the bad input was caught"
 endef
 
-# Scan shift through every chain of the placed netlist
+# Scan shift through every chain of the final netlist, else the placed one
 own-scan-shift:
-	$(call own_netlist,$(OWN_PLACED_ODB),$(OWN_BUILD)/place/xbar.v)
-	python3 scripts/scan_shift.py --netlist $(OWN_BUILD)/place/xbar.v --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift
+	$(call own_netlist,$(OWN_LAYOUT_ODB),$(OWN_BUILD)/layout/xbar.v)
+	python3 scripts/scan_shift.py --netlist $(OWN_BUILD)/layout/xbar.v --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_shift
 
 OWN_SCAN_CASE = python3 scripts/scan_shift.py --netlist $(OWN_CASES)/scan_inverter_in_chain.v \
   --chains $(OWN_CASES)/scan_inverter_in_chain.txt --work $(OWN_BUILD)/selftest/scan_shift
@@ -157,7 +157,8 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed (not run: $(OWN_SKIPPED))"; exit 1; fi; \
-	echo "own-checks: PASS, every check that ran (not run: $(OWN_SKIPPED))"
+	if [ "$(OWN_SKIPPED)" != "none" ]; then echo "own-checks: FAIL, not run for want of their inputs: $(OWN_SKIPPED)"; exit 1; fi; \
+	echo "own-checks: PASS, every check ran and passed"
 
 OWN_SELFTESTS := own-scan-shift-selftest own-reset-xcheck-selftest own-gated-flops-selftest own-slvt-share-selftest \
   own-clock-insertion-selftest own-utilization-selftest own-power-ratios-selftest own-ir-drop-selftest

@@ -273,9 +273,12 @@ module xbar_ahb_bridge (
 
   // Check that a request waits for its acknowledge
   // Icarus and the Yosys front end reject implication in concurrent
-  // assertions, so this check is an immediate one.
+  // assertions, so this check is an immediate one. It starts once the core
+  // reset flag has fallen, so power-up values before the first reset (all
+  // ones, or most random starts) are not judged; a random start that powers
+  // up with the flag low and a stale delay can still trip it.
   always @(posedge clk) begin
-    if (reset_n & (response_delay_q != 3'b000)) begin
+    if (reset_n & !core_reset_q & (response_delay_q != 3'b000)) begin
       assert (request_pending);
     end
   end

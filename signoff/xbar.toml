@@ -60,6 +60,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains on the placed database, after synthesis"
 
+# Structure
+# The link and bus widths are the interface's, fixed for every VC count, so at NUM_VC = 3 the VC tag's
+# top bit is never set.
+[[allow]]
+what = "constant_output"
+names = ["p0_tx_vc[2]", "p1_tx_vc[2]", "p2_tx_vc[2]", "p3_tx_vc[2]", "p4_tx_vc[2]", "p5_tx_vc[2]"]
+reason = "the 3-bit VC tag carries VCs 0 to 2 at NUM_VC = 3, so its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY, and the slave treats NONSEQ and SEQ alike"
+
 # Power
 # The workload run gives full load. The idle and partial runs of the power ratio check select their
 # bench run with -D power_test=idle or -D power_test=partial, each into its own folder.

@@ -448,6 +448,9 @@ module xbar_tb;
   int in_reset_count = 0;
   bit first_after_reset = 1'b0;
   bit quiet = 1'b0;
+  // Outputs are judged only once the first core reset has acted: registers
+  // hold their power-up values until rst_q and then the registers take it
+  bit reset_acted = 1'b0;
   int unsigned release_cycle = 0;
   int unsigned reset_start_cycle = 0;
   real release_ns = 0.0;
@@ -481,6 +484,8 @@ module xbar_tb;
       end
       if (in_reset_count == 2)
         clear_network();
+      if (in_reset_count == 3)
+        reset_acted = 1'b1;
     end else begin
       if (in_reset_count > 0) begin
         first_after_reset = 1'b1;
@@ -495,6 +500,8 @@ module xbar_tb;
   endfunction
 
   function automatic void sample_rx();
+    if (!reset_acted)
+      return;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (rx_valid[p]) begin
         $display("TRACE RX %0d %0d %0d %032h", cycle, p, rx_vc[p], rx_flit[p]);
@@ -596,6 +603,8 @@ module xbar_tb;
   endfunction
 
   function automatic void sample_tx();
+    if (!reset_acted)
+      return;
     for (int o = 0; o < NUM_PORTS; o++) begin
       if (tx_credit[o] != '0)
         $display("TRACE TXC %0d %0d %0h", cycle, o, tx_credit[o]);

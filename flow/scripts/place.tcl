@@ -9,6 +9,14 @@ puts "place: before repair"
 report_worst_slack -max
 report_tns
 
+# Buffer the ports
+# Every port that switches gets its own buffer, so that its load and drive
+# are the buffer's. The scan outputs join their last flops in scan_stitch.tcl,
+# so they are buffered here too. scan_en is held by case analysis and gets
+# its buffer tree in cts.tcl.
+buffer_ports -inputs -outputs
+puts "place: [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output buffers"
+
 # Repair slew, capacitance, fanout and long wires
 repair_design -slew_margin 10 -cap_margin 10
 
