@@ -18,15 +18,7 @@ detailed_route \
 write_db $results/5_route_unchecked.odb
 
 # Repair antennas left by the router, then stop on any that remain
-# Each round inserts diodes and routes again; three rounds at most.
-set antennas [check_antennas -report_file $reports/5_route_antennas.log]
-for { set round 1 } { $antennas > 0 && $round <= 3 } { incr round } {
-  puts "route: $antennas nets break antenna rules, repair round $round"
-  repair_antennas
-  global_connect
-  detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
-  set antennas [check_antennas -report_file $reports/5_route_antennas.log]
-}
+set antennas [repair_antenna_rounds route $reports/5_route_drc.rpt $reports/5_route_antennas.log]
 if { $antennas > 0 } {
   error "route: $antennas nets break antenna rules"
 }

@@ -116,14 +116,7 @@ global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.
 
 # Route the changed nets and fill again
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/6_eco_antennas.log]
-for { set round 1 } { $antennas > 0 && $round <= 3 } { incr round } {
-  puts "eco: $antennas nets break antenna rules, repair round $round"
-  repair_antennas
-  global_connect
-  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-  set antennas [check_antennas -report_file $reports/6_eco_antennas.log]
-}
+set antennas [repair_antenna_rounds eco $reports/6_eco_drc.rpt $reports/6_eco_antennas.log]
 if { $antennas > 0 } {
   error "eco: $antennas nets break antenna rules"
 }

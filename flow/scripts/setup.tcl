@@ -39,3 +39,18 @@ proc prepare_timing { } {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *DC_ASAP7*}
 }
 
+
+# Repair antennas after a detailed route, in up to three rounds
+# Each round inserts diodes and routes again. Returns the nets still
+# breaking the rules, which the caller stops on.
+proc repair_antenna_rounds { label drc_report antenna_report } {
+  set antennas [check_antennas -report_file $antenna_report]
+  for { set round 1 } { $antennas > 0 && $round <= 3 } { incr round } {
+    puts "$label: $antennas nets break antenna rules, repair round $round"
+    repair_antennas
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    set antennas [check_antennas -report_file $antenna_report]
+  }
+  return $antennas
+}
