@@ -100,10 +100,11 @@ routed-picture: runs/routed.png
 
 # Every stage, then the sign-off run and the project's own checks
 # A failing verdict is printed and returned once the own checks have run too.
-# The bump feed points are taken again from the present power grid first.
+# The bump feed points are taken again from the present power grid first,
+# and the run writes its figures to runs/signoff.csv for the next run.
 signoff: place gds handoff-views views power-sources
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/xbar.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/xbar.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  status=$${PIPESTATUS[0]}; \
 	  echo "signoff: verdict $$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT).log | tail -1), exit $$status"; \
 	  $(MAKE) --no-print-directory own-power-runs THREADS=$(THREADS) || status=1; \
