@@ -368,7 +368,9 @@ Each counterexample is a testbench case:
   input waits for the same output VC. While the streamed deadlines are
   earlier than the waiting head's, the streaming input must keep winning.
   The first streamed head with a later deadline must lose to the waiting head
-  in its first cycle in staging.
+  in its first cycle in staging. The ``order`` run covers this case, with
+  the streamed deadlines climbing to one cycle either side of the waiting
+  head's.
 
 Limits
 ------

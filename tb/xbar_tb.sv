@@ -50,6 +50,7 @@ module xbar_tb;
 
   typedef struct packed {
     logic [31:0] cycle;
+    logic [31:0] rx_cycle;
     logic [3:0] source;
     logic [2:0] vc;
     logic head;
@@ -572,6 +573,7 @@ module xbar_tb;
       end
     end
     record.cycle = cycle;
+    record.rx_cycle = entry.rx_cycle;
     record.source = 4'(source);
     record.vc = 3'(v);
     record.head = entry.head;
@@ -1473,6 +1475,9 @@ module xbar_tb;
   int race_first [$];
   int race_second [$];
 
+  localparam int STREAM_EARLY = 24;
+  localparam int STREAM_LATE = 8;
+
   // VC of the rank-th class present when inputs take VCs r, r + 1 and r + 2 modulo NUM_VC
   function automatic int order_rank(int r, int rank);
     int found;
@@ -1538,6 +1543,8 @@ module xbar_tb;
     int start_round;
     int size;
     int race;
+    logic [15:0] wait_stamp;
+    int wait_position;
 
     $display("Setting output 4 rates to 256 (always in credit) and output 5 rates to 0 (always in excess)");
     /*verilator unroll_disable*/
@@ -1590,6 +1597,76 @@ module xbar_tb;
       fail($sformatf("deadline: %0d of 60 flits on output 0 out of earliest-deadline order", mismatches));
     else
       $display("  all 30 earlier packets of input 5 went first");
+
+    // The streamed deadlines climb to one cycle either side of the waiting head's, so the change of winner rests
+    // on a slack difference of one. Each streamed head enters staging in the cycle its predecessor is popped.
+    $display("Streamed heads: input 1 streams one-flit ASIL-D packets to output 0 while a head of input 3 waits");
+    clear_logs();
+    wait_stamp = stamp_ahead(1000);
+
+    // Queue the stream, earlier deadlines first
+    /*verilator unroll_disable*/
+    for (int k = 0; k < STREAM_EARLY + STREAM_LATE; k++) begin
+      if (k < STREAM_EARLY)
+        stamp = wait_stamp - 16'(STREAM_EARLY - k);
+      else
+        stamp = wait_stamp + 16'(k - STREAM_EARLY + 1);
+      build_packet(0, 0, 1, stamp, 1'b0, 1'b0);
+      push_packet(1, 0);
+    end
+
+    // Send the waiting head once the stream is on the output
+    while (tx_log[0].size() < 4)
+      @(negedge clk);
+    build_packet(0, 0, 1, wait_stamp, 1'b0, 1'b0);
+    push_packet(3, 0);
+    wait_drain(400, "streamed heads");
+    check_busy(0, "streamed heads");
+
+    // Find the waiting head on output 0
+    wait_position = -1;
+    mismatches = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < tx_log[0].size(); k++)
+      if (tx_log[0].at(k).source == 4'd3)
+        wait_position = k;
+      else if (tx_log[0].at(k).source != 4'd1)
+        mismatches++;
+
+    // Check the winner on each side of the waiting head's deadline
+    size = tx_log[0].size();
+    if (size != STREAM_EARLY + STREAM_LATE + 1 || wait_position < 0 || mismatches != 0)
+      fail($sformatf("streamed heads: output 0 sent %0d flits, expected %0d from input 1 and one from input 3", size,
+                     STREAM_EARLY + STREAM_LATE));
+    else if (wait_position < STREAM_EARLY)
+      fail($sformatf("streamed heads: head %0d, deadline %0d cycles earlier, lost to input 3 at cycle %0d",
+                     wait_position, STREAM_EARLY - wait_position, tx_log[0].at(wait_position).cycle));
+    else if (wait_position > STREAM_EARLY)
+      fail($sformatf("streamed heads: first later head left at cycle %0d, before input 3 at cycle %0d",
+                     tx_log[0].at(STREAM_EARLY).cycle, tx_log[0].at(wait_position).cycle));
+    else if (tx_log[0].at(STREAM_EARLY + 1).rx_cycle != tx_log[0].at(STREAM_EARLY - 1).rx_cycle + 1)
+      fail($sformatf("streamed heads: first later head received at cycle %0d, not one after its predecessor",
+                     tx_log[0].at(STREAM_EARLY + 1).rx_cycle));
+    else if (tx_log[0].at(STREAM_EARLY).cycle != tx_log[0].at(STREAM_EARLY - 1).cycle + 1)
+      fail($sformatf("streamed heads: input 3 left at cycle %0d, not in the first cycle of the first later head",
+                     tx_log[0].at(STREAM_EARLY).cycle));
+    else
+      $display("  input 1 won with all %0d earlier deadlines, input 3 beat the first later one and left at cycle %0d",
+               STREAM_EARLY, tx_log[0].at(STREAM_EARLY).cycle);
+
+    // Check that every earlier streamed head left in its first cycle in staging
+    mismatches = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < STREAM_EARLY && k < size; k++)
+      if (tx_log[0].at(k).source == 4'd1 && tx_log[0].at(k).cycle - tx_log[0].at(k).rx_cycle != IDLE_LATENCY) begin
+        if (mismatches == 0)
+          fail($sformatf("streamed heads: head %0d took %0d cycles, so it waited in staging", k,
+                         tx_log[0].at(k).cycle - tx_log[0].at(k).rx_cycle));
+        mismatches++;
+      end
+    if (mismatches == 0 && wait_position >= 0)
+      $display("  earlier streamed heads took %0d cycles each, the waiting head %0d", IDLE_LATENCY,
+               tx_log[0].at(wait_position).cycle - tx_log[0].at(wait_position).rx_cycle);
 
     $display("Preemption: an ASIL-B packet on output 4 is cut by ASIL-D packets at flit boundaries");
     clear_logs();
