@@ -103,8 +103,8 @@ report_tns
 # a macro's gate, whose sink arrives more than 20 ps after the mean of its
 # clock's registers, takes its clock from one buffer further up: the input
 # net of the buffer that drives it. Only buffers are passed, so no sink
-# leaves its clock gate. Each round moves a sink by one buffer, four rounds
-# at most.
+# leaves its clock gate. Each round moves a sink by one buffer, ten rounds
+# at most, because the ungated registers sit below chains of delay buffers.
 proc clock_buffer_input { net } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isOutputSignal] } {
@@ -148,7 +148,7 @@ proc lift_late_sinks { block } {
     }
   }
   set moved_total 0
-  for { set round 1 } { $round <= 4 } { incr round } {
+  for { set round 1 } { $round <= 10 } { incr round } {
     set moves {}
     foreach clock {clk hclk} {
       set pins [all_registers -clock_pins -clock [get_clocks $clock]]
@@ -247,29 +247,42 @@ foreach entry $arrivals {
 }
 close $out
 
-# Measure the spread at the port registers
+# Measure the spread at the port registers of each clock
 set out [open $reports/5_cts_ports.txt w]
-foreach direction {input output} {
-  if { $direction eq "input" } {
-    set registers [get_fanout -flat -from [all_inputs -no_clocks] -endpoints_only -only_cells]
-  } else {
-    set registers [get_fanin -flat -to [all_outputs] -startpoints_only -only_cells]
+foreach clock {clk hclk} {
+  set clock_registers [dict create]
+  foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+    dict set clock_registers [get_full_name $cell] 1
   }
-  set pins {}
-  foreach cell $registers {
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
-    if { [llength $clock_pin] == 1 } {
-      lappend pins $clock_pin
+  set clock_values [lmap entry [clock_arrivals [all_registers -clock_pins -clock [get_clocks $clock]]] { lindex $entry 0 }]
+  set clock_mean [expr {[tcl::mathop::+ {*}$clock_values] / [llength $clock_values]}]
+  foreach direction {input output} {
+    if { $direction eq "input" } {
+      set registers [get_fanout -flat -from [all_inputs -no_clocks] -endpoints_only -only_cells]
+    } else {
+      set registers [get_fanin -flat -to [all_outputs] -startpoints_only -only_cells]
     }
+    set pins {}
+    foreach cell $registers {
+      if { ![dict exists $clock_registers [get_full_name $cell]] } {
+        continue
+      }
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+      if { [llength $clock_pin] == 1 } {
+        lappend pins $clock_pin
+      }
+    }
+    set values [lmap entry [clock_arrivals $pins] { lindex $entry 0 }]
+    if { [llength $values] == 0 } {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set line [format "%s %s registers %d, clock mean %.1f ps, min %.1f ps, max %.1f ps, largest offset %.1f ps" \
+      $clock $direction [llength $values] $clock_mean $low $high [expr {max($high - $clock_mean, $clock_mean - $low)}]]
+    puts "cts: $line"
+    puts $out $line
   }
-  set values [lmap entry [clock_arrivals $pins] { lindex $entry 0 }]
-  set port_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set line [format "%s registers %d, mean %.1f ps, min %.1f ps, max %.1f ps, largest offset from the clock mean %.1f ps" \
-    $direction [llength $values] $port_mean $low $high [expr {max($high - $mean, $mean - $low)}]]
-  puts "cts: $line"
-  puts $out $line
 }
 close $out
 
