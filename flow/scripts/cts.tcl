@@ -97,112 +97,14 @@ report_tns
 
 # Pull late sinks up the tree
 # The tree builder balances the ungated registers on clk against the gated
-# leaves with delay buffers, unevenly, and a macro's clock gate inherits the
-# arrival of the registers beside it. The trial tree had such sinks up to
-# 105 ps behind the register mean. A register clock pin, or the clock pin of
-# a macro's gate, whose sink arrives more than 20 ps after the mean of its
-# clock's registers, takes its clock from one buffer further up: the input
-# net of the buffer that drives it. Only buffers are passed, so no sink
-# leaves its clock gate. Each round moves a sink by one buffer, ten rounds
-# at most, because the ungated registers sit below chains of delay buffers.
-proc clock_buffer_input { net } {
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      return NULL
-    }
-    foreach input [$inst getITerms] {
-      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-        return [$input getNet]
-      }
-    }
-  }
-  return NULL
-}
-
-proc pin_arrival { name } {
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    return ""
-  }
-  return [get_property $pin arrival_max_rise]
-}
-
-proc lift_late_sinks { block } {
-  # The macro pins count against the mean of clk, through their gates
-  set macro_gates [dict create]
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach pin {wclk rclk} {
-      set net [[$inst findITerm $pin] getNet]
-      foreach driver [$net getITerms] {
-        if { [$driver isOutputSignal] } {
-          dict lappend macro_gates [[$driver getInst] getName] "[$inst getName]/$pin"
-        }
-      }
-    }
-  }
-  set moved_total 0
-  for { set round 1 } { $round <= 10 } { incr round } {
-    set moves {}
-    foreach clock {clk hclk} {
-      set pins [all_registers -clock_pins -clock [get_clocks $clock]]
-      set values {}
-      foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if { $arrival ne "" } {
-          lappend values $arrival
-        }
-      }
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if { $arrival ne "" && $arrival > $mean + 20.0 } {
-          lappend moves [sta::sta_to_db_pin $pin]
-        }
-      }
-      if { $clock eq "clk" } {
-        dict for {gate macro_pins} $macro_gates {
-          set late 0
-          foreach macro_pin $macro_pins {
-            set arrival [pin_arrival $macro_pin]
-            if { $arrival ne "" && $arrival > $mean + 20.0 } {
-              set late 1
-            }
-          }
-          if { $late } {
-            lappend moves [[$block findInst $gate] findITerm CLK]
-          }
-        }
-      }
-      puts [format "cts: lift round %d, %s register mean %.1f ps, %d late sinks" \
-        $round $clock $mean [llength $moves]]
-    }
-    set moved 0
-    foreach iterm $moves {
-      set parent [clock_buffer_input [$iterm getNet]]
-      if { $parent ne "NULL" } {
-        $iterm disconnect
-        $iterm connect $parent
-        incr moved
-      }
-    }
-    puts "cts: lift round $round moved $moved sinks up one buffer"
-    incr moved_total $moved
-    if { $moved == 0 } {
-      break
-    }
-    estimate_parasitics -placement
-  }
-  return $moved_total
-}
-
-puts "cts: [lift_late_sinks $block] sink moves in all"
+# leaves with chains of delay buffers, unevenly, and a macro's clock gate
+# inherits the arrival of the registers beside it. The first tree of this
+# placement had such sinks up to 70 ps behind the register mean, against
+# 30 ps at the port registers and the 350 ps cap. The tree as built is kept
+# for comparison.
+write_db $results/5_cts_tree.odb
+source [file dirname [info script]]/clock_lift.tcl
+puts "cts: [lift_late_sinks 3 340.0] sink moves in all"
 report_worst_slack -max
 report_worst_slack -min
 
