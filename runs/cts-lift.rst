@@ -71,7 +71,8 @@ before timing repair:
      - 29.5
 
 After repair and legalization the last tree gave setup +9.0 ps and hold
-+0.6 ps (57,050 cells, 5.7% SLVT), the same as the first two. The hclk port
++0.6 ps (57,050 cells, 5.7% SLVT), against +9.1 ps and -3.4 ps for the
+first and +10.7 ps and +0.6 ps for the second. The hclk port
 registers are within 2.4 ps of their own mean in every version.
 
 Not checked

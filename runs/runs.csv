@@ -25,7 +25,7 @@ route-first,2026-12-20,96645f6,route,,,,0,0 (in the fifth pass; database not wri
 final-first,2026-12-20,e34850a,final,-0.0165,-0.059,0.0003,0,0,63649,13784,"route-first database written from the router session while check_antennas ran on scan_en; OpenRCX parasitics; func slow setup -16.5 ps, fast hold +0.3 ps; shift met"
 signoff-first,2026-12-20,e34850a,signoff,-0.016452,-0.059,0.000303,0,0,63649,10284,"signoff run on final-first: SIGNOFF FAIL; failed gatesim equiv rtl structure ir slack clocks electrical goals record; drc lvs routing grid power pass; latency 0.362 ns; port skew 0.054 ns; utilisation 52.5%; area is signoff's cell area"
 place-second,2026-12-20,7ebaf66,place,-0.00199,-0.00399,,,,51211,,"second chain from a clean build; 888 input and 847 output port buffers; 312 SLVT (0.6%)"
-cts-lift-rounds4,2026-12-20,179eca9,cts,0.00914,0.0,0.00064,,,57142,,"late sinks lifted one buffer a round, four rounds: largest 374.8 ps, 18 over 350 ps; see cts-lift.rst"
+cts-lift-rounds4,2026-12-20,179eca9,cts,0.00914,0.0,-0.00342,,,57142,,"late sinks lifted one buffer a round, four rounds: largest 374.8 ps, 18 over 350 ps; see cts-lift.rst"
 cts-lift-rounds10,2026-12-20,d9ddb92,cts,0.01067,0.0,0.00064,,,57049,,"ten rounds: largest 325.2 ps, none over 350 ps, clk port registers 57.2 ps early; see cts-lift.rst"
 grt-lift-rounds10,2026-12-20,d9ddb92,grt,0.00546,0.0,0.00202,0,,,,"global route on cts-lift-rounds10: setup -23.3 ps before repair; chain stopped for the next lift"
 cts-lift-nearest,2026-12-20,5432cf3,cts,0.00902,0.0,0.00064,,,57050,,"side run at four threads: sinks moved to the buffer nearest the mean, largest 335.1 ps, clk port registers within 29.5 ps; see cts-lift.rst"
