@@ -29,3 +29,4 @@ cts-lift-rounds4,2026-12-20,179eca9,cts,0.00914,0.0,-0.00342,,,57142,,"late sink
 cts-lift-rounds10,2026-12-20,d9ddb92,cts,0.01067,0.0,0.00064,,,57049,,"ten rounds: largest 325.2 ps, none over 350 ps, clk port registers 57.2 ps early; see cts-lift.rst"
 grt-lift-rounds10,2026-12-20,d9ddb92,grt,0.00546,0.0,0.00202,0,,,,"global route on cts-lift-rounds10: setup -23.3 ps before repair; chain stopped for the next lift"
 cts-lift-nearest,2026-12-20,5432cf3,cts,0.00902,0.0,0.00064,,,57050,,"side run at four threads: sinks moved to the buffer nearest the mean, largest 335.1 ps, clk port registers within 29.5 ps; see cts-lift.rst"
+gatesim-synth,2026-12-20,5432cf3,synth,,,,,,,,"signoff --only gatesim on the synthesized netlist: all 12 runs pass from three random starts and all ones; see gatesim-synth.rst"
