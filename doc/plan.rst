@@ -368,6 +368,15 @@ Clock tree
 Clock buffers and gates are SLVT, and clock wires run on M5 and above.
 Port registers must be clocked within 30 ps of the mean arrival.
 
+The tree builder balances the few ungated registers on ``clk`` against the
+gated leaves with chains of delay buffers, and leaves some of them, most of
+them port registers, up to 70 ps late. After the tree is built, each port
+register, macro clock gate or register over 340 ps that arrives more than
+20 ps after the mean is moved to the input of a buffer further up its own
+chain, the one that brings it nearest the mean. No register leaves its clock
+gate. On the second placement this took the largest arrival from 375 ps to
+335 ps and the port registers to within 30 ps (run ``cts-lift-nearest``).
+
 Sizing parameter
 ----------------
 
