@@ -2084,6 +2084,70 @@ module xbar_tb;
                  "route bits on every input");
   endtask
 
+  // Race a head with stamp bit j in error from input 1 against a clean head from input 4 to output 3
+  // The slack at entry is chosen so that correcting bit j carries or borrows from bit j up to bit k, with
+  // the bits above k all set to fill. The clean head is 8 later and then 8 earlier, so a correction that
+  // is off by any carry loses a race.
+  task automatic stamp_race(input int j, input int k, input bit sent, input bit fill);
+    logic [15:0] offset;
+    logic [15:0] stamp;
+    bit found;
+    offset = '0;
+    /*verilator unroll_disable*/
+    for (int b = j; b < 16; b++)
+      offset[b] = (b < k) ? ~sent : (b == k) ? sent : fill;
+
+    // Add the cycles before entry, with a margin where the bits below j leave room
+    // Below bit 5 the slack is taken exactly 3 cycles after the stamp, as in an idle port.
+    offset = offset + ((j >= 5) ? 16'd24 : 16'd3);
+
+    /*verilator unroll_disable*/
+    for (int side = 1; side >= -1; side -= 2) begin
+      // Pick the free bits from 5 to j - 1 so that the sent stamp has the wanted bit j
+      found = 1'b0;
+      /*verilator unroll_disable*/
+      while (!found) begin
+        /*verilator unroll_disable*/
+        for (int x = 0; x < (1 << ((j > 5) ? j - 5 : 0)) && !found; x++) begin
+          stamp = time_base + offset + 16'(32 * x);
+          found = (stamp[j] == sent);
+        end
+        if (!found)
+          @(negedge clk);
+      end
+
+      // Send both heads in one cycle
+      build_packet(1, 3, 1, stamp, 1'b0, 1'b0);
+      flip_bits(0, 102 + j, -1);
+      push_packet(1, 1);
+      build_packet(1, 3, 1, stamp + 16'(8 * side), 1'b0, 1'b0);
+      push_packet(4, 1);
+      race_output.push_back(3);
+      race_first.push_back(side > 0 ? 1 : 4);
+      race_second.push_back(side > 0 ? 4 : 1);
+      wait_cycles(12);
+    end
+  endtask
+
+  task automatic stamp_bit_errors();
+    $display("Single errors in stamp bits 0 to 14 of heads that race, input 1 against input 4 on output 3");
+    clear_logs();
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 15; j++) begin
+      /*verilator unroll_disable*/
+      for (int k = j; k < 15; k++) begin
+        stamp_race(j, k, 1'b1, 1'b0);
+        stamp_race(j, k, 1'b1, 1'b1);
+        stamp_race(j, k, 1'b0, 1'b0);
+        stamp_race(j, k, 1'b0, 1'b1);
+      end
+      $display("  stamp bit %0d raced at cycle %0d", j, cycle);
+    end
+    wait_drain(400, "stamp bit races");
+    check_races("stamp bit races");
+    expect_fault(fault_sec(1), "stamp bit races");
+  endtask
+
   task automatic run_secded();
     string names [16];
     int lengths [16];
@@ -2131,6 +2195,7 @@ module xbar_tb;
     end
 
     route_bit_errors();
+    stamp_bit_errors();
 
     $display("Errors on two inputs at once");
     build_packet(2, 0, 2, stamp_ahead(500), 1'b1, 1'b0);
