@@ -30,3 +30,4 @@ cts-lift-rounds10,2026-12-20,d9ddb92,cts,0.01067,0.0,0.00064,,,57049,,"ten round
 grt-lift-rounds10,2026-12-20,d9ddb92,grt,0.00546,0.0,0.00202,0,,,,"global route on cts-lift-rounds10: setup -23.3 ps before repair; chain stopped for the next lift"
 cts-lift-nearest,2026-12-20,5432cf3,cts,0.00902,0.0,0.00064,,,57050,,"side run at four threads: sinks moved to the buffer nearest the mean, largest 335.1 ps, clk port registers within 29.5 ps; see cts-lift.rst"
 gatesim-synth,2026-12-20,5432cf3,synth,,,,,,,,"signoff --only gatesim on the synthesized netlist: all 12 runs pass from three random starts and all ones; see gatesim-synth.rst"
+mutants-stamp,2026-12-20,5688479,bench,,,,,,,,"signoff --only design,bench,mutants,coverage in a separate clone: 27 of 30 and 18 of 20 caught (26 and 18 before); coverage unchanged; see mutants.rst"
