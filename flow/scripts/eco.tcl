@@ -75,13 +75,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup first, then hold with the hold cells freed
+# A round with a hold margin of 2 ps read -1.5 ps at FF once the new
+# buffers were routed and extracted, so the margin is 5 ps.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
 read_sdc $::env(SHIFT_SDC)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 5
 read_sdc $::env(FLOW_SDC)
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 5
 
 # Release the resized cells, legalize, and release the rest
 dict for {name master} $held {
@@ -101,9 +103,11 @@ global_connect
 
 # Clear the wires of every net whose pins changed or moved
 set after [net_shapes $block]
+set changed 0
 set cleared 0
 dict for {name pins} $after {
   if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    incr changed
     set net [$block findNet $name]
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -111,7 +115,7 @@ dict for {name pins} $after {
     }
   }
 }
-puts "eco: wires of $cleared changed nets cleared"
+puts "eco: $changed nets changed, wires of $cleared of them cleared"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # Route the changed nets and fill again
