@@ -10,6 +10,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 setattr -set keep_enable_at_d 1 w:*_nogate* %ci1:+\[Q\] w:* %d
 
+# Map register arrays to flops, a word per index
+# Left to synth, memory_share merged the VC words of each array into one
+# wide word, so the flops lost the names that equivalence with the RTL
+# matches on (read_pointer[0][13] for read_pointer[1][6]).
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
