@@ -31,3 +31,8 @@ grt-lift-rounds10,2026-12-20,d9ddb92,grt,0.00546,0.0,0.00202,0,,,,"global route 
 cts-lift-nearest,2026-12-20,5432cf3,cts,0.00902,0.0,0.00064,,,57050,,"side run at four threads: sinks moved to the buffer nearest the mean, largest 335.1 ps, clk port registers within 29.5 ps; see cts-lift.rst"
 gatesim-synth,2026-12-20,5432cf3,synth,,,,,,,,"signoff --only gatesim on the synthesized netlist: all 12 runs pass from three random starts and all ones; see gatesim-synth.rst"
 mutants-stamp,2026-12-20,5688479,bench,,,,,,,,"signoff --only design,bench,mutants,coverage in a separate clone: 27 of 30 and 18 of 20 caught (26 and 18 before); coverage unchanged; see mutants.rst"
+grt-second,2026-12-20,5432cf3,grt,-0.00163,-0.00163,0.00202,0,,,,"global route on cts-lift-nearest at eight threads: setup -23.5 ps before repair; 95 hold buffers; see route-second.rst"
+route-second,2026-12-20,5432cf3,route,,,,0,0,,,"detailed route 22 min at eight threads: 19979 markers in the first pass, none at the end; 506017 um, 677668 vias; no antenna violation"
+final-second,2026-12-20,5432cf3,final,-0.0019,-0.0019,-0.0045,0,0,,13209,"OpenRCX parasitics: func SS setup -1.9 ps, FF hold -4.5 ps on scan-in pins; shift met; utilization 50.3%"
+eco-second,2026-12-20,5432cf3,eco,0.0087,0.0,-0.0015,0,0,,,"2 cells resized and 135 hold buffers at a 2 ps margin; routed clean in five passes"
+signoff-second,2026-12-20,5688479,signoff,0.008736,0.0,-0.00155,0,0,57287,9722,"SIGNOFF FAIL: hold -1.55 ps at FF, clock slew 132 ps at TT, port skew 36.2 ps, rtl register names; 19 checks pass; own checks all pass; see signoff-second.rst"
