@@ -75,10 +75,22 @@ After repair and legalization the last tree gave setup +9.0 ps and hold
 first and +10.7 ps and +0.6 ps for the second. The hclk port
 registers are within 2.4 ps of their own mean in every version.
 
-Not checked
------------
+Clock slew
+----------
 
-The last row comes from a side run at four threads. The chain that
-``make signoff`` runs repeats it at eight threads, and its figures are in
-the full run's record. Clock slew after the moves is judged only by the
-sign-off run.
+The chain at eight threads repeated the last row exactly. Sign-off then
+failed the clock slew at TT, 132 ps at 31 pins against 60 ps
+(``signoff-second``). The tree as built already leaves those ungated
+registers on leaf nets that span up to 91 um, at 83.5 ps of slew at SS, and
+the lift moved them to taps further away (154.5 ps at SS)::
+
+    g_port[0].u_input_port.time_base_q[9]$_DFF_P_/CLK: net clknet_5_2__leaf_clk_regs
+      driver clkbuf_5_2__f_clk_regs BUFx12_ASAP7_75t_SL loads 12 slew 82.480087 dist 66.474
+
+Two side runs put a new SLVT buffer in front of each moved group, first by
+database edits and then with ``insert_buffer``. Both stopped in timing repair
+with EST-0104 (inconsistent parasitics state). A third let a sink move only
+to a tap within 25 um, for eight sinks a tap at most. It kept the largest
+arrival at 335.3 ps and the port registers within 29.7 ps, and left the
+slew of the tree as built (83.5 ps at SS). It was not taken into the flow,
+because the slew limit stays unmet until those leaf nets are split.
