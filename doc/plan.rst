@@ -376,6 +376,9 @@ register, macro clock gate or register over 340 ps that arrives more than
 chain, the one that brings it nearest the mean. No register leaves its clock
 gate. On the second placement this took the largest arrival from 375 ps to
 335 ps and the port registers to within 30 ps (run ``cts-lift-nearest``).
+The leaf nets of those ungated registers span up to 91 um, and the lift
+does not shorten them, so their clock slew stays over the limit (run
+``signoff-second``).
 
 Sizing parameter
 ----------------
