@@ -48,8 +48,8 @@ M8 and M9 carry only the power mesh.
 What was not reached
 --------------------
 
-The routed database had not been written when the run was stopped, so the
-antenna and routing checks, fill, the final database, the GDS and the full
-sign-off run have no figures from this run. The next run starts from the
-placement of the current flow (chains ending on reset flops, routing layers
-set before placement), which must be routed again.
+The routed database had not been written when the run was stopped. It was
+later written from the router's session and finished by hand into the
+database of ``final-first`` and ``signoff-first``, so the flow's own antenna
+check has no result for this run. The routed chains since then
+(``route-second`` and later) start from the placement of the current flow.
