@@ -36,3 +36,10 @@ route-second,2026-12-20,5432cf3,route,,,,0,0,,,"detailed route 22 min at eight t
 final-second,2026-12-20,5432cf3,final,-0.0019,-0.0019,-0.0045,0,0,,13209,"OpenRCX parasitics: func SS setup -1.9 ps, FF hold -4.5 ps on scan-in pins; shift met; utilization 50.3%"
 eco-second,2026-12-20,5432cf3,eco,0.0087,0.0,-0.0015,0,0,,,"2 cells resized and 135 hold buffers at a 2 ps margin; routed clean in five passes"
 signoff-second,2026-12-20,5688479,signoff,0.008736,0.0,-0.00155,0,0,57287,9722,"SIGNOFF FAIL: hold -1.55 ps at FF, clock slew 132 ps at TT, port skew 36.2 ps, rtl register names; 19 checks pass; own checks all pass; see signoff-second.rst"
+place-third,2026-12-20,fed1642,place,0.00037,0.0,,,,51279,,"fresh clone; register arrays mapped a word per index; 890 input and 847 output buffers; 308 SLVT (0.6%)"
+cts-third,2026-12-20,fed1642,cts,0.01168,0.0,-0.00174,,,57676,,"7 late sinks lifted; largest arrival 327.3 ps; clk port registers within 28.5 ps; 5.6% SLVT"
+grt-third,2026-12-20,fed1642,grt,0.005,0.0,0.00117,0,,,,"no overflow; 24.3% of the routing resource used"
+route-third,2026-12-20,fed1642,route,,,,0,0,,,"detailed route 23 min at eight threads: 19759 markers in the first pass, none at the end; 505761 um"
+final-third,2026-12-20,fed1642,final,-0.0137,-0.1086,-0.0041,0,0,,13269,"OpenRCX parasitics: func SS setup -13.7 ps on the allocator loop, FF hold -4.1 ps; utilization 51%"
+eco-third,2026-12-20,fed1642,eco,0.0055,0.0,0.0049,0,0,,,"10 cells resized, 1161 hold buffers at a 5 ps margin, 2405 nets routed again"
+signoff-third,2026-12-20,fed1642,signoff,0.005459,0.0,0.004538,0,0,58907,9890,"SIGNOFF OPEN: 25 checks pass; open clocks (slew 91.7 ps at TT at 6 pins) and goals (port skew 30.6 ps); see signoff-third.rst"

@@ -1,0 +1,48 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 7ebaf66. Every file that ``design.json`` lists
+under ``files`` stays as it is at that commit. A later change needs a reason
+from a report, a review finding or a failing test, and its commit message
+names it.
+
+The last changes before the freeze were the ones that scan, the clock tree,
+gate-level simulation and coverage called for. The region clock gates were
+folded into the leaf enables (clock tree insertion), the AHB bridge's
+assertion waits for the core reset flag (all-ones start), and the loop
+registers keep their ``_nogate`` names so that synthesis leaves them off the
+clock gates. Coverage is 100% of lines and 99.5% of branches, and CI runs it
+with the mutants (``make bench-ci``).
+
+Outline
+-------
+
+The first routed run on the frozen RTL (``route-second``) fixes the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 166.32 x 166.32 um, aspect ratio 1.0
+   * - Core
+     - 162.00 x 162.00 um, 2.16 um from each die edge
+   * - Macros
+     - 12 ``fakeregfile_128x64``, 3,371 um2
+   * - Utilization
+     - 50.3%, 13,209 um2 of standard cells (taps included, fill excluded) and
+       macros on the core; 51.0% in ``signoff-third`` after its ECO round
+   * - Instances
+     - 61,756 with macros and taps, fill excluded, in the ECO round's route
+   * - Routing
+     - signals on M2 to M7, clocks on M5 to M7, power mesh on M8 and M9
+
+Synthesis changed after the freeze (commit fed1642), so that register
+arrays keep their RTL word names for the sign-off comparison with the RTL.
+The RTL itself did not change.
+
+The core was sized before placement from the synthesized cell area, a
+growth of 1.33 and a 52% target (the plan's core size section). The routed
+design came out at 50.3%, because the hold repair at 3 ps and 2 ps margins
+added far fewer buffers than the first routed run's 15 ps margin.
