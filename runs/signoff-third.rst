@@ -110,6 +110,28 @@ RTL's word names (``read_pointer[1][6]``). The worst setup path is the
 allocator loop, launched from the ungated ``clk_regs`` tree at 309 ps and
 captured behind a region's gate.
 
+Own checks
+----------
+
+Every own check ran on the final database and passed::
+
+    FIGURE scan_chains_passed 8 of 8
+    FIGURE unknown_control_outputs 0
+    FIGURE gated_flop_pct 97.73
+    FIGURE slvt_cell_pct 5.72
+    FIGURE utilization_pct 51.02
+    FIGURE clock_insertion_max_ps 321.4
+    FIGURE idle_power_ratio_pct 13.28
+    FIGURE partial_power_ratio_pct 27.67
+    FIGURE ir_drop_vdd_mv 11.60
+    FIGURE ir_drop_vss_mv 9.70
+
+Standard-cell power was 24.20 mW at full load, 3.21 mW idle and 6.70 mW
+under partial load. No macro clock ran in the idle run, and only port 0's
+in the partial run. The clock insertion check read 11,880 sinks, fewer than
+sign-off's 11,952 registers and 24 macro clock pins, and its sink list was
+not compared with sign-off's.
+
 Open
 ----
 
