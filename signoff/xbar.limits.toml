@@ -89,3 +89,8 @@ min = 100
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 166.32 x 166.32 um die around a 162 x 162 um core, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27663
