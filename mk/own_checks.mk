@@ -97,12 +97,14 @@ own-slvt-share-selftest:
 
 # Clock insertion at the slow corner, trial tree until the final database exists
 own-clock-insertion:
-	OWN_ODB=$(OWN_CLOCK_ODB) OWN_SPEF=$(OWN_CLOCK_SPEF) $(OWN_OPENROAD) scripts/clock_insertion.tcl
+	OWN_ODB=$(OWN_CLOCK_ODB) OWN_SPEF=$(OWN_CLOCK_SPEF) OWN_SIGNOFF_REPORT=$(OWN_SIGNOFF_REPORT) \
+	  $(OWN_OPENROAD) scripts/clock_insertion.tcl
 
-OWN_CLOCK_CASE = OWN_VERILOG=$(OWN_CASES)/clock_long_insertion.v OWN_SDC=$(OWN_CASES)/clock_long_insertion.sdc \
+OWN_CLOCK_CASE = OWN_VERILOG=$(OWN_CASES)/clock_$(1).v OWN_SDC=$(OWN_CASES)/clock_$(1).sdc OWN_SIGNOFF_REPORT= \
   $(OWN_OPENROAD) scripts/clock_insertion.tcl
 own-clock-insertion-selftest:
-	$(call own_must_fail,own-clock-insertion,$(OWN_CLOCK_CASE),^FAIL  clock_insertion: max 698.8 ps)
+	$(call own_must_fail,own-clock-insertion,$(call OWN_CLOCK_CASE,long_insertion),^FAIL  clock_insertion: max 698.8 ps)
+	$(call own_must_fail,own-clock-insertion-missing-sink,$(call OWN_CLOCK_CASE,missing_sink),^FAIL  clock_insertion: no clock arrival at 1 of 4 sinks: u_macro/wclk$$)
 
 # Utilization and aspect ratio of the layout
 own-utilization:

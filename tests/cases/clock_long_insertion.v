@@ -1,9 +1,11 @@
-// A flop behind forty clock buffers and one on the clock port
-module xbar (clk, d, q_near, q_far);
+// A flop behind forty clock buffers, one on the clock port and one on hclk
+module xbar (clk, hclk, d, q_near, q_far, q_bus);
   input clk;
+  input hclk;
   input d;
   output q_near;
   output q_far;
+  output q_bus;
   wire clock_0;
   wire clock_1;
   wire clock_2;
@@ -89,4 +91,5 @@ module xbar (clk, d, q_near, q_far);
   BUFx2_ASAP7_75t_L clock_buffer_39 (.A(clock_39), .Y(clock_40));
   DFFHQNx1_ASAP7_75t_L near_flop (.CLK(clk), .D(d), .QN(q_near));
   DFFHQNx1_ASAP7_75t_L far_flop (.CLK(clock_40), .D(d), .QN(q_far));
+  DFFHQNx1_ASAP7_75t_L bus_flop (.CLK(hclk), .D(d), .QN(q_bus));
 endmodule
