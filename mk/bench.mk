@@ -20,7 +20,7 @@ bench:
 bench-ci:
 	@mkdir -p build/tb
 	@echo "bench-ci: signoff lock, design, bench, mutant and coverage checks, logs in $(BENCH_CI_OUT)"
-	@set -o pipefail; signoff run signoff/xbar.toml --only lock,design,bench,mutants,coverage --out $(BENCH_CI_OUT) 2>&1 | tee $(BENCH_CI_LOG); \
+	@set -o pipefail; signoff run signoff/xbar.toml --only lock,design,bench,mutants,coverage --out $(BENCH_CI_OUT) -j $(THREADS) 2>&1 | tee $(BENCH_CI_LOG); \
 	status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF ' $(BENCH_CI_LOG) | tail -n 1); \
 	echo "bench-ci: verdict: $$verdict"; \
