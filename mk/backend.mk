@@ -68,26 +68,58 @@ $(BACKEND_RESULTS)/6_final.def $(BACKEND_RESULTS)/6_final.v: $(BACKEND_STAMPS)/e
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/gds.sha
 	@mkdir -p $(BACKEND_LOGS)
 	klayout -zz -r $(BACKEND_SCRIPTS)/gds.py -rd platform=$(BACKEND_PLATFORM) \
-	  -rd in_def=$(BACKEND_RESULTS)/6_final.def -rd out=$@ -rd image=$(BACKEND_REPORTS)/routed.png \
+	  -rd in_def=$(BACKEND_RESULTS)/6_final.def -rd out=$@ \
 	  2>&1 | tee $(BACKEND_LOGS)/6_gds.log; exit $${PIPESTATUS[0]}
 
-runs/routed.png: $(BACKEND_RESULTS)/6_final.gds
-	cp $(BACKEND_REPORTS)/routed.png $@
+# Routed picture from the final database after the ECO round
+# ROUTED_RESULTS can point at another run's results folder, and ROUTED_RUN
+# names the run in the caption. Both are in the stamp, so a change of run
+# draws the picture again.
+ROUTED_RESULTS ?= $(BACKEND_RESULTS)
+ROUTED_RUN ?=
+$(eval $(call backend_stamp,routed,$(ROUTED_RESULTS)/6_final.odb $(ROUTED_RESULTS)/6_final.def $(BACKEND_SCRIPTS)/routed_boxes.tcl $(BACKEND_SCRIPTS)/routed_image.py,$(abspath $(ROUTED_RESULTS)) $(ROUTED_RUN)))
+$(BACKEND_REPORTS)/routed.png: $(BACKEND_STAMPS)/routed.sha
+	@mkdir -p $(BACKEND_LOGS) $(@D)
+	ROUTED_DB=$(ROUTED_RESULTS)/6_final.odb ROUTED_BOXES=$(@D)/routed.boxes \
+	  openroad -no_init -exit -threads $(THREADS) -log $(BACKEND_LOGS)/7_routed_boxes.log $(BACKEND_SCRIPTS)/routed_boxes.tcl
+	klayout -zz -r $(BACKEND_SCRIPTS)/routed_image.py -rd boxes=$(@D)/routed.boxes -rd out=$@ -rd width=640 -rd run='$(ROUTED_RUN)'
+
+runs/routed.png: $(BACKEND_REPORTS)/routed.png
+	cp $< $@
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, from constraints
 # without set_driving_cell, which would count the clock port's driver into
-# every arc.
+# every arc. The parasitics are extracted once, as sign-off extracts them, and
+# each mode's constraints are written in a session of their own.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(BACKEND_VIEWS)/,xbar.lef xbar.v xbar_nodrive.sdc \
+  $(VIEW_CORNERS:%=xbar_%.spef) $(VIEW_CORNERS:%=xbar_%.lib) $(VIEW_MODES:%=xbar_%.sdc))
+
 $(BACKEND_VIEWS)/xbar_nodrive.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(BACKEND_VIEWS)/xbar.lef: $(BACKEND_STAMPS)/views.sha $(BACKEND_VIEWS)/xbar_nodrive.sdc
+$(BACKEND_VIEWS)/xbar.lef: $(BACKEND_STAMPS)/views.sha
 	@mkdir -p $(BACKEND_LOGS)
-	VIEW_CORNER=slow VIEW_SDC=$(CURDIR)/$(BACKEND_VIEWS)/xbar_nodrive.sdc \
-	  $(BACKEND_RUN) -log $(BACKEND_LOGS)/7_views_slow.log $(BACKEND_SCRIPTS)/views.tcl
-	VIEW_CORNER=fast VIEW_SDC=$(CURDIR)/$(BACKEND_VIEWS)/xbar_nodrive.sdc \
-	  $(BACKEND_RUN) -log $(BACKEND_LOGS)/7_views_fast.log $(BACKEND_SCRIPTS)/views.tcl
+	VIEW_STEP=abstract $(BACKEND_RUN) -log $(BACKEND_LOGS)/7_views_abstract.log $(BACKEND_SCRIPTS)/views.tcl
+$(BACKEND_VIEWS)/xbar.v $(VIEW_CORNERS:%=$(BACKEND_VIEWS)/xbar_%.spef): $(BACKEND_VIEWS)/xbar.lef ;
+
+$(VIEW_MODES:%=$(BACKEND_VIEWS)/xbar_%.sdc): $(BACKEND_VIEWS)/xbar_%.sdc: $(BACKEND_VIEWS)/xbar_SS.spef
+	VIEW_STEP=constraints VIEW_CORNER=SS VIEW_SDC=$(abspath constraints/$*.sdc) VIEW_OUT=$(abspath $@) \
+	  $(BACKEND_RUN) -log $(BACKEND_LOGS)/7_views_$*.log $(BACKEND_SCRIPTS)/views.tcl
+
+$(VIEW_CORNERS:%=$(BACKEND_VIEWS)/xbar_%.lib): $(BACKEND_VIEWS)/xbar_%.lib: $(BACKEND_VIEWS)/xbar_%.spef $(BACKEND_VIEWS)/xbar_nodrive.sdc
+	VIEW_STEP=liberty VIEW_CORNER=$* VIEW_SDC=$(abspath $(BACKEND_VIEWS)/xbar_nodrive.sdc) \
+	  $(BACKEND_RUN) -log $(BACKEND_LOGS)/7_views_$*.log $(BACKEND_SCRIPTS)/views.tcl
+
+# Read the views back and time the block's Liberty as a cell
+# READBACK_VIEWS can point at another views folder.
+READBACK_VIEWS ?= $(BACKEND_VIEWS)
+.PHONY: handoff-readback
+handoff-readback: $(VIEW_FILES)
+	PLATFORM_DIR=$(BACKEND_PLATFORM) scripts/check_views.sh $(READBACK_VIEWS) $(BACKEND_BUILD)/readback
 
 .PHONY: cts route final eco gds handoff-views routed-picture signoff
 cts: $(BACKEND_RESULTS)/5_cts.odb
@@ -95,7 +127,7 @@ route: $(BACKEND_RESULTS)/5_route.odb
 final: $(BACKEND_RESULTS)/6_final.odb
 eco: $(BACKEND_STAMPS)/eco.done
 gds: $(BACKEND_RESULTS)/6_final.gds
-handoff-views: $(BACKEND_VIEWS)/xbar.lef
+handoff-views: $(BACKEND_RESULTS)/6_final.gds handoff-readback
 routed-picture: runs/routed.png
 
 # Every stage, then the sign-off run and the project's own checks

@@ -1,5 +1,5 @@
 # GDS stream-out
-# klayout -zz -r gds.py -rd platform=DIR -rd in_def=DEF -rd out=GDS [-rd image=PNG]
+# klayout -zz -r gds.py -rd platform=DIR -rd in_def=DEF -rd out=GDS
 import re
 import sys
 
@@ -62,23 +62,3 @@ if errors:
 
 result.write(out)
 print(f"gds: wrote {out}, {result.cells()} cells")
-
-# Draw the signal layers of the routed layout
-# The power mesh on M8 and M9 would cover everything, so only M2 to M7 and
-# the cell outlines are shown.
-if "image" in globals():
-    view = pya.LayoutView()
-    view.load_layout(out, False)
-    view.load_layer_props(f"{platform}/KLayout/asap7.lyp")
-    shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (100, 0), (235, 0)}
-    layers = view.begin_layers()
-    while not layers.at_end():
-        node = layers.current()
-        node.visible = (node.source_layer, node.source_datatype) in shown
-        if node.source_layer in (100, 235):
-            node.dither_pattern = 1
-        layers.next()
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(image, 900, 900)
-    print(f"gds: wrote {image}")
