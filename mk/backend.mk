@@ -34,7 +34,7 @@ endef
 ECO_SPEF_FRESH := $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a $(SIGNOFF_OUT)/parasitics/SS.spef -nt $(BACKEND_RESULTS)/6_final.odb && echo yes)
 ECO_SPEF_FILES := $(if $(ECO_SPEF_FRESH),$(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef)
 
-$(eval $(call backend_stamp,cts,$(BACKEND_RESULTS)/4_place.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_lift.tcl))
+$(eval $(call backend_stamp,cts,$(BACKEND_RESULTS)/4_place.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_adjust.tcl))
 $(eval $(call backend_stamp,grt,$(BACKEND_RESULTS)/5_cts.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/grt.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_RESULTS)/5_grt.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/drt.tcl))
 $(eval $(call backend_stamp,final,$(BACKEND_RESULTS)/5_route.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/finish.tcl))

@@ -95,16 +95,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Pull late sinks up the tree
-# The tree builder balances the ungated registers on clk against the gated
-# leaves with chains of delay buffers, unevenly, and a macro's clock gate
-# inherits the arrival of the registers beside it. The first tree of this
-# placement had such sinks up to 70 ps behind the register mean, against
-# 30 ps at the port registers and the 350 ps cap. The tree as built is kept
-# for comparison.
+# Adjust the tree as built
+# The tree as built is kept for comparison.
 write_db $results/5_cts_tree.odb
-source [file dirname [info script]]/clock_lift.tcl
-puts "cts: [lift_late_sinks 3 340.0] sink moves in all"
+source [file dirname [info script]]/clock_adjust.tcl
+puts "cts: [trim_ungated_chain clk 25.0] delay buffers taken out of the ungated tree"
+puts "cts: [split_far_sinks clk 25.0] leaf buffers added for far sinks"
+puts "cts: [delay_early_gates clk 15.0] clock gates delayed"
+estimate_parasitics -placement
+puts "cts: [lift_late_sinks 3 340.0 25.0] sink moves in all"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -138,6 +137,18 @@ foreach value $values {
     incr over
   }
 }
+
+# Find the largest clock slew at a sink
+set slew_worst 0.0
+set slew_pin ""
+foreach pin $sinks {
+  set slew [get_property $pin slew_max_rise]
+  if { $slew ne "" && $slew > $slew_worst } {
+    set slew_worst $slew
+    set slew_pin [get_full_name $pin]
+  }
+}
+puts [format "cts: largest clock slew at a sink %.1f ps at %s" $slew_worst $slew_pin]
 set line [format "sinks %d, register mean %.1f ps, smallest %.1f ps, largest %.1f ps, %d over 350 ps" \
   [llength $values] $mean [lindex $values end] [lindex $values 0] $over]
 set out [open $reports/5_cts_latency.txt w]
@@ -189,14 +200,15 @@ foreach clock {clk hclk} {
 close $out
 
 # Repair at the slow and fast corners
-# The hold margin is kept to 3 ps. Every register with its enable at D has a
-# path from its own Q back to its D, whose hold slack at FF is under 15 ps,
-# and a margin of 15 ps put 9,870 hold buffers on them. The hold cells,
-# barred with the other *xp* cells, are freed for that repair only.
+# Hold takes the ECO round's margin of 5 ps. Every register with its enable
+# at D has a path from its own Q back to its D, whose hold slack at FF is
+# under 15 ps, and a margin of 15 ps put 9,870 hold buffers on them. The
+# hold cells, barred with the other *xp* cells, are freed for that repair
+# only.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 8
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 3 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 puts "cts: after repair in func"
 report_worst_slack -max
 report_worst_slack -min
@@ -210,7 +222,7 @@ read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
 puts "cts: shift before hold repair"
 report_worst_slack -min
-repair_timing -hold -hold_margin 3 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 report_worst_slack -min
 
 # Return to func and recover setup

@@ -34,9 +34,12 @@ global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_
 estimate_parasitics -global_routing
 
 # Repair setup at the slow corner and hold at the fast corner
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
+# Setup is repaired to 20 ps, because the routed and extracted design read
+# 19 ps worse than the global-route estimate (+5.0 against -13.7 ps). Hold
+# takes the ECO round's margin of 5 ps.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 6
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
