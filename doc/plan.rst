@@ -100,7 +100,8 @@ A flit that meets no contention moves one stage a cycle.
      -
      - Flit on the tx pins
 
-Head latency is therefore 6 cycles, against the specification's limit of 9.
+Head latency is therefore 6 cycles, against the specification's limit of 9,
+and the ``workload`` run measured 6 (run ``signoff-third``).
 The ST stage holds the macro's clock-to-output (218 ps, 240 ps with the 10%
 derate of its typical-only view), the syndrome tree, the correction of the
 control bits and the staging write, about 650 ps of 1,067, so one stage
@@ -121,11 +122,12 @@ Buffer depth and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each VC owns ``floor(128 / NUM_VC)`` adjacent addresses of its port's SRAM
-pair, 32 at four VCs, used as a circular queue. That depth is the credit
-count that the upstream sender starts with. The credit loop from a flit on
-the rx pins to its credit back on the upstream's counter is 4 cycles plus
-the upstream's own register, so far fewer than 32 credits keep one VC
-streaming, and the rest absorb the time a VC waits for its output.
+pair, 42 at the built ``NUM_VC = 3``, used as a circular queue. That depth
+is the credit count that the upstream sender starts with. The credit loop
+from a flit on the rx pins to its credit back on the upstream's counter is
+4 cycles plus the upstream's own register, so far fewer than 42 credits
+keep one VC streaming, and the rest absorb the time a VC waits for its
+output.
 
 Allocation
 ----------
@@ -236,7 +238,8 @@ at 1). Full scan places every flip-flop on one of eight chains, with the
 ``hclk`` flip-flops on chain 7. Scan is inserted after synthesis by swapping
 flip-flops for ``SDFH`` cells and stitching chains by location after global
 placement. Clock gates take ``scan_en`` on their test pin, so a shift
-reaches every flip-flop.
+reaches every flip-flop. Chains 0 to 6 hold 1,692 flip-flops each and
+chain 7 holds 108 (run ``signoff-third``).
 
 Power
 -----
@@ -245,10 +248,12 @@ Every register bank has an enable and sits behind a clock gate. Each input
 port and the allocator have a region enable, which is high while the unit
 has any work. The region enable is folded into the enable of every bank
 of the unit, and synthesis puts one leaf gate on each distinct enable, so
-every flip-flop sits behind exactly one gate. Only the input port's staging
-status, which is in the allocation loop and takes its enables at D, hangs
-on a region gate of its own. The SRAM wrapper gates each macro's read and
-write clock with its enable, so an idle macro is never clocked.
+every gated flip-flop sits behind exactly one gate. Two kinds of bank have
+a gate of their own from the RTL: the input port's staging status, which
+is in the allocation loop and takes its enables at D, hangs on the port's
+region gate, and the tx registers of each output port on its data gate.
+The SRAM wrapper gates each macro's read and write clock with its enable,
+so an idle macro is never clocked.
 
 The first plan had two gating levels, a region gate above the leaf gates.
 The trial clock tree on the first placed netlist reached a mean insertion
@@ -266,6 +271,9 @@ SRAM write. The allocator's region stays open while any downstream credit
 is outstanding, while any staging head is valid and in the cycle that ends
 a round.
 
+The measured power of the three workloads, the gated-flop share and the
+list of ungated flip-flops are in the power note (Power and IR drop).
+
 Floorplan
 ---------
 
@@ -275,25 +283,44 @@ upright, because their 210 signal pins lie on M4 along one long edge and a
 turned macro could neither fan them out nor reach its M4 supply stripes from
 M5.
 
-.. list-table::
+``flow/scripts/floorplan.tcl`` finds each macro's port from its instance
+name and places the pair from the core edges and the centre, so the layout
+is the same at every core size. West and east pairs stand back to back,
+one macro's pins towards the 18 um edge channel and the other's towards
+the centre. North and south pairs face each other across a 24 um channel
+that runs from the edge towards the centre.
+
+.. list-table:: Macro placement, lower left corner in um (run ``signoff-third``)
    :header-rows: 1
 
    * - Port
      - Pins
-     - Macro pair
-   * - 0, 1
-     - West edge, upper and lower
-     - Back to back, one macro's pins toward the edge channel, the other's
-       toward the centre
-   * - 2, 3
-     - East edge, upper and lower
-     - As ports 0 and 1, mirrored
+     - ``u_sram_high``
+     - ``u_sram_low``
+   * - 0
+     - West edge, upper half
+     - 20.160, 106.848, R0
+     - 28.520, 106.848, MY
+   * - 1
+     - West edge, lower half
+     - 20.160, 25.824, R0
+     - 28.520, 25.824, MY
+   * - 2
+     - East edge, upper half
+     - 137.760, 106.848, MY
+     - 129.400, 106.848, R0
+   * - 3
+     - East edge, lower half
+     - 137.760, 25.824, MY
+     - 129.400, 25.824, R0
    * - 4
      - North edge, centre
-     - Facing each other across a channel from the edge toward the centre
+     - 62.784, 130.560, MY
+     - 95.136, 130.560, R0
    * - 5
      - South edge, centre
-     - As port 4, mirrored
+     - 62.784, 2.160, MY
+     - 95.136, 2.160, R0
 
 The allocator and crossbar sit at the centre, where 786 bits arrive from the
 inputs and 786 leave to the outputs. ``clk`` enters at the middle of the
@@ -301,53 +328,104 @@ south edge, ``hclk`` and the AHB pins at the north edge beside port 4.
 Macros keep a 2 um halo and channels of at least 10 um for their pins, and
 every macro input has room for about five hold buffers. The macros' clock
 pins join the register tree after it is built, because the tree builder
-would otherwise put them on a separate tree with its own latency.
+would otherwise put them on a separate tree with its own latency. The pins
+by side and layer are listed in the integration notes.
 
 Core size
 ~~~~~~~~~
 
 Utilization is the routed design's cell area (fill and decap excluded, taps
 included) plus the macro area, over the core. Scan flip-flops, taps, hold
-and repair buffers add 20 to 35% to the synthesised cell area, so the core
-is sized from the routed estimate.
+and repair buffers add 20 to 35% to the synthesised cell area, so the
+floorplan script sizes the core from the synthesised area times 1.33, at
+52%, and rounds the side up to a whole number of 2.16 um.
 
-.. list-table::
+.. list-table:: Core size (run ``signoff-third``)
    :header-rows: 1
 
    * - Item
-     - Area
-   * - Standard cells, synthesised at ``NUM_VC = 3``
-     - 7,600 um2
-   * - Standard cells, routed (30% more)
-     - about 9,900 um2
+     - Value
+   * - Standard cells, synthesised at ``NUM_VC = 3`` (50,481 cells)
+     - 7,683 um2
+   * - Standard cells, routed estimate (times 1.33)
+     - 10,218 um2
    * - Macros, 12 x 8.36 x 33.6 um
      - 3,371 um2
    * - Core at 52%
-     - about 25,500 um2, 160 x 160 um
+     - 26,134 um2, which gives 162.00 x 162.00 um
+   * - Die, with 2.16 um on each side
+     - 166.32 x 166.32 um
+   * - Standard cells, routed (58,907 cells after the ECO round)
+     - 9,890 um2, 1.29 times the synthesised area, and 130 um2 of taps
+   * - Utilization
+     - 51.02%
 
-The first routed run fixes the outline at RTL freeze.
+The first routed run on the frozen RTL fixed the outline at RTL freeze
+(commit 7ebaf66, the RTL freeze record in ``runs/``), and every run since
+has kept it.
 
 Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the rails, M5 and M6 stripes, and M7, M8 and M9 a mesh with
-straps of 1.6 um on M8 and M9 and one M9 strap over each macro pair. Signals
-use M1 to M7, and M8 and M9 carry power only.
+straps of 1.6 um on M8 and M9 and a VDD and a VSS strap over each macro
+pair. Signals use M2 to M7, and M8 and M9 carry power only. The M9 straps
+are the block's supply pins.
 
 The supply comes from one bump array at 50 um pitch, with VDD and VSS
-bumps alternating in both directions. Each rail's bumps therefore form a
-checkerboard with 71 um between nearest neighbours. A 162 um core holds
-about 10.5 bump sites at this pitch (its area over 50 um squared), about
-five a rail, and each VDD bump carries about 17 mA at full load. Each bump is modelled as feed points on the M9 straps
-under its footprint, and the analysis takes the worse of two offsets of the
-array against the die.
+bumps alternating in both directions, so each rail's bumps form a
+checkerboard with 71 um between nearest neighbours. Each bump is modelled
+as feed points on the M9 straps under a 16 um footprint. The early
+analysis solves two offsets of the array against the die, and sign-off
+takes the worse. On the 166.32 um die that is the centred array, with five
+VDD and four VSS bumps.
 
 Static drop is linear in current, so the specification's 3% of 0.7 V at
-1.25 times full load is 2.4% (16.8 mV) at full load. Full load is about
-36 mW in the macros (3 mW each) and 25 mW in the cells, about 87 mA.
+1.25 times full load is 2.4% (16.8 mV) at full load, which is the limit
+that sign-off applies. Full load was planned at about 36 mW in the macros
+(3 mW each) and 25 mW in the cells, about 87 mA a rail, so four VSS bumps
+carry about 22 mA each. With M8 and M9 straps at about 11 um a net, the
+early analysis at the floorplan gave 4.14% (run ``ir-early``), so the
+pitch was halved to about 5.5 um. The power note gives the strap sizes of every layer, the
+current per bump and the measured drop.
 
 Clock tree
 ~~~~~~~~~~
+
+The tree is built by ``flow/scripts/cts.tcl`` from SLVT buffers (BUFx4 to
+BUFx12, BUFx12 at the root) without sink clustering, with clock wires
+estimated on M5 and routed on M5 to M7. The 24 macro clock pins are taken
+off their gates while the tree is built and joined again afterwards, and
+those gates are made ICGx5, because a macro clock pin loads its gate with
+25 fF.
+
+There is one gating level. Every gated flip-flop and every macro clock pin
+is one clock gate away from the clock root, with 7 to 10 buffers from the
+``clk`` pin and 4 or 5 from the ``hclk`` pin (counted on the final netlist
+of run ``signoff-third``). The tree builder puts the
+ungated registers on a branch of their own (``clk_regs``).
+
+.. list-table:: Clock gates and their sinks (final netlist of run ``signoff-third``)
+   :header-rows: 1
+
+   * - Gate
+     - Gates
+     - Sinks
+   * - Leaf gates from synthesis (ICGx2, SLVT)
+     - 272
+     - 9,493 ``clk`` and 94 ``hclk`` flip-flops
+   * - Input port region gates
+     - 6
+     - 1,314 staging status flip-flops, 219 a port
+   * - Output port data gates
+     - 6
+     - 780 tx register flip-flops, 130 a port
+   * - SRAM wrapper read and write gates (ICGx5, SLVT)
+     - 24
+     - 24 macro clock pins
+   * - No gate
+     -
+     - 257 ``clk`` and 14 ``hclk`` flip-flops
 
 .. list-table:: Insertion budget at SS
    :header-rows: 1
@@ -365,20 +443,51 @@ Clock tree
    * - Total, of the specification's 350
      - 320
 
-Clock buffers and gates are SLVT, and clock wires run on M5 and above.
-Port registers must be clocked within 30 ps of the mean arrival.
+Clock buffers and gates are SLVT. Port registers must be clocked within
+30 ps of the mean arrival.
 
 The tree builder balances the few ungated registers on ``clk`` against the
 gated leaves with chains of delay buffers, and leaves some of them, most of
-them port registers, up to 70 ps late. After the tree is built, each port
-register, macro clock gate or register over 340 ps that arrives more than
-20 ps after the mean is moved to the input of a buffer further up its own
-chain, the one that brings it nearest the mean. No register leaves its clock
-gate. On the second placement this took the largest arrival from 375 ps to
-335 ps and the port registers to within 30 ps (run ``cts-lift-nearest``).
-The leaf nets of those ungated registers span up to 91 um, and the lift
-does not shorten them, so their clock slew stays over the limit (run
-``signoff-second``).
+them port registers, up to 70 ps late. After the tree is built,
+``flow/scripts/clock_lift.tcl`` moves each port register, macro clock gate
+or register over 340 ps that arrives more than 20 ps after its clock's
+mean to the input of a buffer further up its own chain, the one that brings
+it nearest the mean. Only buffers are passed, so no register leaves its
+clock gate. The lift runs for up to three rounds.
+
+.. list-table:: Clock tree as built (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Late sinks moved
+     - 7, in two rounds
+     - Clock tree stage
+   * - Largest arrival, SS, placement parasitics
+     - 327.3 ps
+     - Clock tree stage
+   * - ``clk`` port registers from the mean, placement parasitics
+     - 28.5 ps
+     - Clock tree stage
+   * - Mean arrival at the ``clk`` registers, SS
+     - 284.3 ps
+     - Sign-off
+   * - Largest arrival at a ``clk`` sink, SS
+     - 321.4 ps
+     - Own clock insertion check
+   * - ``clk`` port registers from the mean, SS
+     - 30.6 ps (goal 30 ps)
+     - Sign-off
+   * - Clock slew at TT
+     - 91.7 ps at 6 of 11,952 pins (limit 60 ps)
+     - Sign-off
+
+The leaf nets of the ungated registers span up to 91 um, and neither the
+tree builder nor the lift shortens them, so their clock slew stays over the
+limit and the same registers set the port skew. Splitting those leaf nets
+has not been tried (the late-sink record in ``runs/``). Both misses are
+open in the design review.
 
 Sizing parameter
 ----------------
@@ -388,9 +497,98 @@ flip-flops (three entries of a full flit in each of six ports) and, with
 their multiplexers and status, about 11,600 cells. The first synthesis gave
 50,302 cells at ``NUM_VC = 3`` and 61,909 at ``NUM_VC = 4``, of which about
 4,000 and 5,000 are buffers that placement replaces (the VC count record in
-``runs/``). ``NUM_VC = 3`` comes
-nearest the specification's 48,000 placed cells and is built. The two QM
-classes then share VC 2, with class 2's rate and order.
+``runs/``). ``NUM_VC = 3`` comes nearest the specification's 48,000 placed
+cells and is built. The two QM classes then share VC 2, with class 2's rate
+and order. In run ``signoff-third`` synthesis gave 50,481 cells (46,208
+logic cells), placement 51,279, and the clock tree, timing repair and ECO
+round brought the final count to 58,907.
+
+Margins
+-------
+
+The table holds each limit against the design as built, at the corner
+where it binds. The figures come from run ``signoff-third``.
+
+.. list-table:: Limits and margins (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - As built
+     - Margin
+   * - Setup at SS, after the ECO round
+     - 0 ps
+     - +5.5 ps
+     - 5.5 ps
+   * - Setup at SS, final database before the ECO round
+     - 0 ps
+     - -13.7 ps (allocator loop)
+     - none
+   * - Hold at FF
+     - 0 ps
+     - +4.5 ps
+     - 4.5 ps
+   * - Largest clock insertion at SS
+     - 350 ps
+     - 321.4 ps
+     - 28.6 ps
+   * - Port registers from the mean arrival, SS
+     - 30 ps
+     - 30.6 ps
+     - -0.6 ps (open)
+   * - Clock slew at TT
+     - 60 ps
+     - 91.7 ps at 6 pins
+     - -31.7 ps (open)
+   * - Head latency
+     - 9 cycles
+     - 6 cycles
+     - 3 cycles
+   * - Throughput per output
+     - 100%
+     - 100%
+     - met
+   * - Utilization
+     - 50% to 52%
+     - 51.02%
+     - 0.98 points
+   * - Aspect ratio
+     - 1.2
+     - 1.0
+     - met
+   * - SLVT cells
+     - 35%
+     - 5.72%
+     - 29.3 points
+   * - Gated flip-flops
+     - at least 92%
+     - 97.73%
+     - 5.7 points
+   * - Idle standard-cell power
+     - 15% of full load
+     - 13.28%
+     - 1.7 points
+   * - Partial-load standard-cell power
+     - 40% of full load
+     - 27.67%
+     - 12.3 points
+   * - Static drop, full load, worst rail (VDD)
+     - 2.4% (16.8 mV)
+     - 1.66% (11.62 mV)
+     - 5.2 mV
+   * - Static drop, 1.25 x full load, VDD (scaled)
+     - 3% (21 mV)
+     - 2.08% (14.53 mV)
+     - 6.5 mV
+
+The allocator loop was planned at 810 ps of 1,067. On the final database
+before the ECO round its worst path started at an ungated
+``credit_nonzero_nogate`` register on the ``clk_regs`` branch and ended
+behind a region's gate. Setup at SS closes only after the ECO round
+resizes cells on the routed database. The power and drop figures rest on
+the 3 mW estimate for each macro and on the macro's typical-only view, so
+they are estimates. The drop at 1.25 times full load is the full-load drop
+scaled by 1.25, because sign-off has no setting that scales the load.
 
 Verification
 ------------
@@ -431,3 +629,6 @@ flow step, as the review table says.
        access in the first cycle after
    * - ``registers``
      - Register access, ERROR cases, the interrupt with the bus idle
+   * - ``mixed``
+     - Every input VC streaming to random outputs in three phases, some
+       output VCs returning credits late

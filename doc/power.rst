@@ -1,0 +1,472 @@
+Power and IR drop
+=================
+
+The switch stops the clock of every register bank that has no work. Each
+flip-flop bank sits behind one integrated clock gate, and the SRAM wrapper
+gates the read and write clock of each ``fakeregfile_128x64`` by its
+enable, so no macro is clocked while its port is idle. The power grid is a
+mesh from M1 to M9, fed from one bump array on the M9 straps.
+
+Every figure on this page comes from run ``signoff-third`` (commit
+fed1642, ``make signoff THREADS=8`` in a fresh clone), on the final routed
+database after its ECO round, and each table names that run. The run's
+record in ``runs/`` gives the rest of its results.
+
+Workloads
+---------
+
+The testbench defines the three workloads. Each run releases the core
+reset in cycle 25.
+
+.. list-table:: Workloads of the power runs
+   :header-rows: 1
+
+   * - Workload
+     - Bench run
+     - Traffic as the bench drives it
+     - Length, run ``signoff-third``
+   * - Full load
+     - ``workload``
+     - Every input streams at full rate to its own output (0 to 4, 1 to
+       3, 2 to 5, 3 to 0, 4 to 1, 5 to 2), one-flit packets mixed with
+       long ones. In the 1,920-cycle measurement window every port forwards
+       a flit each cycle, so each SRAM pair is written and read each cycle.
+       The run ends with 13 AHB reads of the counters and fault status
+     - 2,522 ``clk`` cycles (2,689.5 ns)
+   * - Idle
+     - ``idle``
+     - No flits, no AHB transfer, ``time_base`` advancing every cycle
+     - 2,557 ``clk`` cycles (2,726.8 ns)
+   * - Partial load
+     - ``partial``
+     - Input 0 to output 4 on VC 0 (ASIL-D) at half rate, a flit every
+       other cycle, 1,247 flits in all. Every other port is idle
+     - 2,567 ``clk`` cycles (2,737.5 ns)
+
+Activity
+~~~~~~~~
+
+Sign-off's ``power`` check simulates the named bench run on the final
+netlist (Verilator, without cell delays) with ``clk`` at 1.066 ns and
+``hclk`` at 3.75 ns, counts the toggles of every pin, and computes power
+with OpenSTA at the typical corner (TT) in mode ``func`` with parasitics
+extracted from the final layout. Clock pins are annotated too, so stopped
+clocks count. The full-load figures are those of the full sign-off run.
+The idle and partial runs are the same check started by
+``make own-power-runs`` with ``-D power_test=idle`` and
+``-D power_test=partial``, each into its own folder.
+
+.. list-table:: Annotation (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Workload
+     - Pins annotated from the simulation
+   * - Full load
+     - 100% of 223,825
+   * - Idle
+     - 100% of 223,825
+   * - Partial load
+     - 100% of 223,825
+
+Two limits of this activity must be kept in mind. Glitches are not
+counted, because the simulation has no cell delays. Power is averaged over
+the whole run, reset, run-in and drain included, because the sign-off
+configuration sets no power window. In the full-load run the busiest macro
+clock ran in 84.2% of the ``clk`` cycles, so the full-load figure is below
+that of a switch in which every port forwards every cycle for good. The
+power of the measurement window alone was not measured.
+
+Results
+-------
+
+Standard-cell power is split into sign-off's groups. The clock network,
+sequential and combinational groups add up to the standard-cell power and
+each holds its own leakage. The leakage row is the sum of the leakage
+column of sign-off's ``power/instances.tsv`` over the standard cells.
+
+.. list-table:: Power at TT, mW (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Group
+     - Full load
+     - Idle
+     - Partial load
+   * - Clock network
+     - 9.758
+     - 2.581
+     - 3.511
+   * - Sequential
+     - 7.276
+     - 0.401
+     - 1.331
+   * - Combinational
+     - 7.167
+     - 0.231
+     - 1.855
+   * - Standard cells in all
+     - 24.201
+     - 3.213
+     - 6.697
+   * - of which leakage
+     - 0.238
+     - 0.277
+     - 0.271
+   * - Macros (estimate)
+     - 38.448
+     - 37.547
+     - 37.638
+   * - Total
+     - 62.649
+     - 40.760
+     - 44.336
+
+The specification sets the idle budget on standard-cell power, and the
+partial-load budget is measured the same way. ``make own-power-ratios``
+(``scripts/power_ratios.py``) takes each run's total less its macro power
+and divides by that of full load.
+
+.. list-table:: Power ratios (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Workload
+     - Standard-cell power
+     - Ratio to full load
+     - Limit
+     - Result
+   * - Idle
+     - 3.213 mW
+     - 13.28%
+     - 15%
+     - met
+   * - Partial load
+     - 6.697 mW
+     - 27.67%
+     - 40%
+     - met
+
+Taken on total power, with the fixed macro estimate in both numerator and
+denominator, the ratios would be 65.1% (idle) and 70.8% (partial). The
+estimate does not follow activity, so these two figures say little about
+the design.
+
+Macro power
+~~~~~~~~~~~
+
+The macro figure is an estimate. Sign-off adds the specification's 3 mW to
+each of the twelve macros (``power.macro_mw`` in the limits file), whatever
+the workload, and to that the macro Liberty's leakage and the switching of
+the nets that the macros drive. The kit's Liberty of
+``fakeregfile_128x64`` also charges internal power on each clock edge,
+which would count the macros twice, so
+``make views`` gives sign-off a copy without internal power
+(``scripts/strip_macro_power.tcl``).
+
+.. list-table:: Macro power, mW (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Part
+     - Full load
+     - Idle
+     - Partial load
+   * - Estimate, 12 x 3 mW
+     - 36.000
+     - 36.000
+     - 36.000
+   * - Liberty leakage, 12 x 0.129 mW
+     - 1.547
+     - 1.547
+     - 1.547
+   * - Switching of the macro output nets
+     - 0.902
+     - 0
+     - 0.092
+
+The kit's view of ``fakeregfile_128x64`` has a typical corner only, so
+every path through a macro, and the power and IR drop that rest on the
+macros, are estimates. The timing constraints derate the macro's cells by
+10% either way for that reason.
+
+Macro clocks
+~~~~~~~~~~~~
+
+``scripts/power_ratios.py`` reads the toggle rate of every ``rclk`` and
+``wclk`` pin from each run's activity. A macro counts as clocked when its
+clock rises in more than 2% of the ``clk`` cycles, which leaves out the
+edges that reach it while every gate is open in reset.
+
+.. list-table:: Macro clocks (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Workload
+     - Ports whose macros were clocked
+     - Busiest macro clock, share of ``clk`` cycles
+   * - Full load
+     - 0, 1, 2, 3, 4, 5
+     - 84.2%
+   * - Idle
+     - none
+     - 0.0%
+   * - Partial load
+     - 0
+     - 48.6%
+
+Under partial load the macros of port 4 stay off, because port 4 only
+sends. The buffer of a port is on its input side.
+
+Gated flops
+-----------
+
+``make own-gated-flops`` (``scripts/gated_flops.py``) traces the clock pin
+of every flip-flop back through buffers and inverters until it meets an
+integrated clock gate (gated) or the ``clk`` or ``hclk`` port (ungated). It
+runs on the synthesized and on the final netlist, which give the same
+figure. Macros are not flip-flops and are left out. Each of their 24 clock
+pins has a gate of its own in the SRAM wrapper.
+
+.. list-table:: Gated-flop share (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Flip-flops
+     - Behind a clock gate
+     - Ungated
+     - Share
+     - Limit
+   * - 11,952
+     - 11,681
+     - 271 (257 on ``clk``, 14 on ``hclk``)
+     - 97.73%
+     - at least 92%
+
+A flop stays on an ungated branch where a gate would lose an event that no
+flop could predict, or where the gate's enable would cost the allocator
+loop its margin. The groups below are the check's own list on the final
+netlist of the same run, printed in full with ``--groups 60``.
+
+.. list-table:: Ungated flip-flops (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Reason
+   * - Allocator loop registers (``*_nogate``: credit-nonzero, granted VC,
+       in-credit, input VC open, output VC busy, round counter) and the
+       crossbar select
+     - 116
+     - They take their enables at D or load every cycle. A gate's enable
+       setup and early clock would cost about 100 ps of the one-cycle loop,
+       and the round counter must see every round end
+   * - Link inputs (``rx_valid_q``, ``rx_vc_q``, the credit input
+       registers ``credit_return``, ``time_base_q``, ``node_id_q``, the
+       registered core reset)
+     - 63
+     - Port registers that must capture a flit, a credit or a reset that
+       arrives while the port is idle. ``time_base`` changes every cycle
+   * - Event pulses (``rx_accept``, ``fault_sec``, ``fault_ded``,
+       ``fault_pkt``, ``fault_link``) and ``pN_tx_valid``
+     - 36
+     - They load every cycle. The region can close right after an event,
+       and the pulse must still fall in the next cycle
+   * - AHB bridge and interrupt (response data and error, response delay,
+       core reset flag and hold, host state, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_irq``, ``irq_level``, eight synchroniser
+       stages)
+     - 56
+     - Synchroniser stages sample every cycle. The other registers load
+       every cycle or have their synchronous reset above their enable, and
+       Yosys ``clockgate`` gates only banks whose reset sits inside the
+       enable (design review finding m6)
+
+Static IR drop
+--------------
+
+Sign-off's ``ir`` check solves the static drop of each rail at the
+full-load power (62.6 mW, TT) with the kit's layer resistances, ideal
+supplies at the bump feed points and each instance's power from the
+full-load run. The feed points are those of the centred bump array
+(``flow/bumps_centred.toml``, 135 points for VDD and 108 for VSS).
+
+The specification's limit is 3% of 0.7 V (21 mV) at 1.25 times full load.
+Static drop on a resistive grid is linear in current, so the sign-off
+limit is set at 2.4% of 0.7 V (16.8 mV) at full load, and the 1.25 times
+figures below are the full-load drops scaled by 1.25. Sign-off's power
+check has no setting that scales the workload's power, so a direct run at
+1.25 times full load was not made.
+
+.. list-table:: Static drop per rail (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Rail
+     - Full load, worst
+     - Full load, mean
+     - 1.25 x full load, worst (scaled)
+     - Limit at 1.25 x
+   * - VDD
+     - 11.62 mV (1.66%)
+     - 2.58 mV
+     - 14.53 mV (2.08%)
+     - 21 mV (3%)
+   * - VSS
+     - 9.70 mV (1.39%)
+     - 3.94 mV
+     - 12.12 mV (1.73%)
+     - 21 mV (3%)
+
+``make own-ir-drop`` (``scripts/ir_drop.py``) reads both rails from the
+sign-off report and holds each to 2.4% of 0.7 V. It passed in run
+``signoff-third``.
+
+The worst drop of both rails lies at the north edge, in port 4's
+``u_sram_high`` read clock gate at (73.9, 162.8) um for VDD and
+(73.9, 162.5) um for VSS. Every VDD point within 90% of the worst lies on
+the north edge between x = 73 and 93 um, between the two macros of port 4,
+about 50 um from the nearest VDD bump. The south edge centre, between the
+macros of port 5, reaches 9.9 mV. These places were read from sign-off's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The run writes no
+picture of the drop map, and none is kept in the repository.
+
+Bump model
+~~~~~~~~~~
+
+The bumps form one array at 50 um pitch, with VDD and VSS alternating in
+both directions, so each rail's bumps lie on a checkerboard 71 um apart.
+``flow/scripts/bumps.tcl`` takes each bump as a 16 um square and makes
+every M9 strap of its own net under that square a feed point, one every
+2 um along the strap. Where the array lands on the die is not known, so
+the script writes two offsets: centred, with a VDD bump at the die centre,
+and shifted by 25 um in both directions. The footprint is an assumption,
+because the bump size is not known.
+
+The flow's early analysis (``make ir-early``) spreads 61 mW over the power
+grid database, 3 mW to each macro and 25 mW over the cells by area, and
+solves both offsets. The centred array is the worse one, so the sign-off
+configuration takes its feed points. Sign-off was not run at the shifted
+offset.
+
+.. list-table:: Early drop at both offsets, full load (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Array
+     - VDD bumps
+     - VSS bumps
+     - VDD drop
+     - VSS drop
+   * - Centred
+     - 5
+     - 4
+     - 12.53 mV (1.79%)
+     - 15.36 mV (2.19%)
+   * - Shifted
+     - 8
+     - 8
+     - 11.65 mV (1.66%)
+     - 11.71 mV (1.67%)
+
+Current per bump
+~~~~~~~~~~~~~~~~
+
+Full load draws 62.65 mW / 0.7 V = 89.5 mA on each rail, and 111.9 mA at
+1.25 times full load. The table shares it evenly between a rail's bumps.
+The share of each bump was not measured.
+
+.. list-table:: Mean current per bump (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Array and rail
+     - Bumps
+     - Full load
+     - 1.25 x full load
+   * - Centred, VDD
+     - 5
+     - 17.9 mA
+     - 22.4 mA
+   * - Centred, VSS
+     - 4
+     - 22.4 mA
+     - 28.0 mA
+   * - Shifted, either rail
+     - 8
+     - 11.2 mA
+     - 14.0 mA
+
+Grid
+----
+
+``flow/scripts/pdn.tcl`` builds the grid after the floorplan. Each row is
+a VDD and VSS strap pair of the width given.
+
+.. list-table:: Power grid as built (run ``signoff-third``)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a pair
+     - Share of the layer
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um, on the cell rails of every row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um, 0.072 um apart
+     - 5.4 um
+     - 4%
+   * - M6
+     - horizontal
+     - 0.288 um, 0.096 um apart
+     - 5.4 um
+     - 11%
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.464 um
+     - 20%
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 5.400 um
+     - 59%
+   * - M9
+     - vertical
+     - 1.6 um
+     - 5.464 um
+     - 59%
+   * - M5 over each macro
+     - vertical
+     - 0.12 um, 0.072 um apart
+     - 2.7 um
+     - crosses the macro's M4 supply pins
+
+The sizes follow from these choices:
+
+* The M1 and M2 rails follow the cell rows and carry each cell's current
+  to the first via.
+* M5 and M6 tie the rails to the upper mesh every 5.4 um (20 rows) and
+  take 4% and 11% of their layers, which leaves their tracks to signals
+  and to the clock tree on M5 to M7.
+* M8 and M9 carry no signals, so their straps can be wide and dense. The
+  first grid had them at about 11 um, which gave 4.14% in the early
+  analysis against 2.4% (run ``ir-early``). At a target of 5.5 um the centred array gave
+  2.19% in this run's early analysis and 1.66% in sign-off. The script
+  snaps the M9 pitch so that the pattern is centred on the north and south
+  macro pairs and repeats a whole number of times out to the west and east
+  pairs (5.464 um), and the M8 pitch alike between the lower and upper west
+  pairs (5.400 um). Every macro pair then has a VDD and a VSS strap over
+  it.
+* M7 carries signals too, so it keeps one strap pair per M9 pitch.
+* The macro grid adds M5 straps at 2.7 um over each macro, which cross
+  the macro's M4 supply pins and connect to them. Vias from M6 to M7 and
+  from M8 to M9 are spread (0.078 um and 0.114 um cut pitch) to keep the
+  deck's cut spacing.
+
+M9 ends up with 30 VDD and 31 VSS straps over the 162 um core, and these
+are the supply pins of the block's abstract.
+
+Not measured
+------------
+
+The following figures were not measured in run ``signoff-third``: the
+power of the full-load measurement window alone, glitch power, the drop at
+the shifted bump offset in sign-off, the drop at 1.25 times full load from
+a direct run, the current through each bump, and a drop map picture.
