@@ -1,0 +1,79 @@
+CI in lanes
+===========
+
+CI ran its seven steps one after another and took 1,294 s on the last
+landed commit, and 1,272 s and 1,319 s in two runs here from a fresh
+clone, against an aim of 20 minutes. The
+flow through global placement alone takes about 14 minutes at eight
+threads, and the bench with mutants and coverage about 4 minutes at 15
+threads, so only running them side by side can bring the total near the
+aim.
+
+Fix
+---
+
+``scripts/ci_steps.sh`` now starts three lanes at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps
+     - Threads
+   * - Bench
+     - ``bench`` (signoff lock, design, bench, mutants, coverage), then
+       ``model-check`` on its workload log
+     - 6
+   * - Self-tests
+     - ``own-checks-selftest``
+     - 1
+   * - Flow
+     - ``flow`` (synthesis to global placement with its checks), ``place``,
+       then ``early`` beside ``floorplan`` and ``floorplan-selftest``
+     - 8, then 8 + 1
+       + 1
+
+Detailed placement used to run inside ``early``. It is now a step of its
+own, so that the three checks on the placed database start together. They
+run with ``make -o`` on the placed database, so that no two of them rewrite
+the flow's stamps at the same time. A failed placement marks the three
+checks as failed and not run. Each step writes its own log under
+``build/ci``, and the tail of a failed step's log is printed at the end.
+Nothing that CI checked before was dropped.
+
+Result
+------
+
+One timed run from a fresh clone of commit a4def06 with the new lane
+script, an empty build folder and an empty HOME
+(``env -i HOME=... bash .ci/run``)::
+
+    ci: results
+      bench                passed      308 s
+      model-check          passed        2 s
+      own-checks-selftest  passed       15 s
+      flow                 passed      869 s
+      place                passed       43 s
+      early                passed       91 s
+      floorplan            passed        6 s
+      floorplan-selftest   passed        7 s
+
+    ci: finished in 1003 s
+    8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steps
+     - Wall time, s
+   * - Steps in line, CI of commit a4def06
+     - 7 passed
+     - 1,294
+   * - Lanes
+     - 8 passed
+     - 1,008
+
+Another OpenROAD run of three threads shared the machine during the timed
+run, and the one-minute load peaked at 12.9. The flow lane sets the total,
+and placement at eight threads gave the same 51,279 cells as before.
