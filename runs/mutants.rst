@@ -20,17 +20,80 @@ either side (commit 5688479). With the mutant forced by hand::
 Sign-off then caught 27 of 30 and 18 of 20 (run ``mutants-stamp``, in a
 separate clone at four threads).
 
-The other five change no output in any run that the specification allows,
-so no check was added for them. All twelve runs pass under each.
+SRAM clock edges
+----------------
+
+Section "Clock gating and power" of the Sestriere-XBAR interface states
+that no SRAM is clocked while the switch is idle, and that under a load from
+port 0 to port 4 only the SRAMs of input port 0 are clocked. The bench now
+checks this at the macro pins. The macro model in ``tb/`` counts the rising
+edges at ``wclk`` and ``rclk`` of each instance and publishes them in a
+package that the bench reads. The ``idle`` and ``partial`` runs find each
+instance's input port and half from its instance path, which the mutant
+and gate-level netlists keep for macros, and print the counts every 500
+(``idle``) or 480 (``partial``) cycles and after the drain. A run fails on
+any edge at a macro that must stay stopped (all twelve in ``idle``, all but
+the pair of input 0 in ``partial``), on a pair of input 0 that never
+clocks in ``partial``, and on an instance that can't be placed::
+
+    SRAM wclk/rclk edges, low and high macro of inputs 0 to 5: 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0
+    SRAM wclk/rclk edges, low and high macro of inputs 0 to 5: 1247/1247 1247/1247 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0 0/0
+
+The first line is the end of ``idle`` and the second the end of
+``partial`` (run ``bench-mutants``). With the read clock gate of the SRAM
+wrapper enabled by a constant 1 in a scratch copy of the RTL, both runs
+fail::
+
+    ERROR 2721.498 ns cycle 2553: idle: 2500 rclk edges at the high macro of input 5, which must not be clocked
+    ERROR 2732.158 ns cycle 2563: partial: 2510 rclk edges at the high macro of input 5, which must not be clocked
+
+Sign-off then caught mutant 7 in the ``idle`` run (its log, then the
+summary line and the two report items without their paths)::
+
+    ERROR 2721.498 ns cycle 2553: idle: 2500 wclk edges at the low macro of input 1, which must not be clocked
+    PASS  mutants      2 of 2 items passed, 448 s
+    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Gate-level simulation of the synthesized and final netlists gives the same
+counts, and all 24 of its items pass (run ``tb-gatesim``, ``signoff run
+--only gatesim``).
+
+Checks that the bench can't hold
+--------------------------------
+
+Counting at the input region gates and an assertion on the held AHB request
+were also written, as monitors bound to the clock gate cell and to
+``xbar_ahb_bridge``. In a scratch build the region counts were 0 at every
+input in ``idle`` and non-zero only at input 0 in ``partial``, and the
+assertion failed in the ``ahb_reset`` run once the write data register was
+loaded on every ``hclk`` edge::
+
+    ERROR 740.063 ns: held AHB request changed from 114 1 08200000 to 114 1 00000000 while the phases differed
+
+Sign-off's design check rejects a bench that reaches inside the design, so
+neither monitor is kept::
+
+    fail bench/inside: 4 places where the bench reaches inside the design: tb/xbar_tb.sv:375 bind fakeregfile_128x64,
+         tb/xbar_tb.sv:376 bind ICGx2_ASAP7_75t_SL, tb/xbar_tb.sv:377 bind xbar_clock_gate, tb/xbar_tb.sv:378 bind xbar_ahb_bridge
+
+The mutant netlist is also flat and keeps only the names of macros and cell
+instances, so the bridge registers could not be observed there in any case.
+The stability of the held request therefore rests on the RTL and on the
+crossing scheme in the sign-off configuration, and the bench does not check
+it.
+
+Survivors
+---------
+
+The remaining four change no output in any run that the specification
+allows. All twelve runs pass under each.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no output changes
-   * - 7, test enable of a write clock gate stuck at 1
-     - The macro still writes only when its write enable is high. Only power
-       changes.
    * - 17, bit 2 of the staging shift enable stuck at 0
      - A read is issued only while staged and in-flight flits are at most
        two, so the third slot is never full while a read is in flight.
@@ -40,13 +103,47 @@ so no check was added for them. All twelve runs pass under each.
        that class can be offered while the packet holds the output VC.
    * - 94, region clock enable of port 4 stuck at 1
      - An idle region then clocks only slots marked invalid, which make no
-       offer. Only power changes.
+       offer. Only power changes, at a region gate that the bench can't see.
    * - 104, AHB write data captured while no request is taken
      - The clk side uses the held data within three clk cycles of the
        request, before the next hclk edge can change it.
 
-Mutant 104 breaks the rule that the held request is stable while the
-handshake phases differ. RTL simulation at the specified clocks cannot show
-it, and the crossing scheme in the sign-off configuration rests on that
-rule. Mutants 7 and 94 break the specification's idle-power property, which
-the power ratio check measures on the final netlist, not the bench.
+Mutants 94 and 104 break the specification's idle-power property and the
+rule that the held request is stable while the handshake phases differ.
+RTL simulation at the specified clocks can't show either at the pins. The
+power ratio check measures the first on the final netlist.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``signoff-third``
+     - Run ``bench-mutants``
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 18 of 20
+     - 18 of 20
+   * - Survivors
+     - 7, 17, 26, 94, 104
+     - 17, 26, 94, 104
+   * - Line coverage
+     - 100 %
+     - 100 % (569 of 569)
+   * - Branch coverage
+     - 99.49 %
+     - 99.49 % (195 of 196)
+   * - Bench time, twelve runs (``rtl_simulation_s``)
+     - 13.1 s
+     - 12.2 s
+
+Run ``bench-mutants`` was ``signoff run --only
+design,bench,mutants,coverage -j 3`` on the working tree at commit a4def06
+with the new bench, and passed all four checks with the same draw as
+before. Because the macro model changed, the macros check was run as well
+and passes 7 of 7 items (run ``tb-macros``). The power check, which also
+simulates the model, was not run.

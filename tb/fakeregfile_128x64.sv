@@ -1,4 +1,12 @@
 // Register file macro model
+
+// Clock edges of every instance, read by the testbench
+package fakeregfile_128x64_edges;
+  string path [$];
+  int unsigned write_edges [$];
+  int unsigned read_edges [$];
+endpackage
+
 module fakeregfile_128x64 (
   input  logic wclk,
   input  logic wen_in,
@@ -24,5 +32,24 @@ module fakeregfile_128x64 (
     if (ren_in)
       rdata_out <= memory[raddr_in];
   end
+
+  // Count clock edges
+  // An edge before the instance has registered, which a random start can give at time zero, is not counted.
+  int edge_index = -1;
+
+  initial begin
+    edge_index = fakeregfile_128x64_edges::path.size();
+    fakeregfile_128x64_edges::path.push_back($sformatf("%m"));
+    fakeregfile_128x64_edges::write_edges.push_back(0);
+    fakeregfile_128x64_edges::read_edges.push_back(0);
+  end
+
+  always @(posedge wclk)
+    if (edge_index >= 0)
+      fakeregfile_128x64_edges::write_edges[edge_index]++;
+
+  always @(posedge rclk)
+    if (edge_index >= 0)
+      fakeregfile_128x64_edges::read_edges[edge_index]++;
 
 endmodule

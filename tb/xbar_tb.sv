@@ -231,6 +231,102 @@ module xbar_tb;
       $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
+  // Macro clock edges
+  // The macro model counts the edges at its own clock pins. Each instance is placed by its path, because the
+  // mutant and gate-level netlists keep only the instance names of macros.
+  localparam string PIN_NAME [2] = '{"wclk", "rclk"};
+  localparam string HALF_NAME [2] = '{"low", "high"};
+  int macro_index [NUM_PORTS][2];
+  int unsigned edge_base [NUM_PORTS][2][2];
+
+  function automatic int find_text(string path, string text);
+    for (int k = 0; k + text.len() <= path.len(); k++)
+      if (path.substr(k, k + text.len() - 1) == text)
+        return k;
+    return -1;
+  endfunction
+
+  // Read the input port of a macro from g_port[N] in its path
+  function automatic int path_port(string path);
+    int at;
+    byte digit;
+    at = find_text(path, "g_port[");
+    if (at < 0 || at + 8 >= path.len())
+      return -1;
+    digit = path.getc(at + 7);
+    if (digit < "0" || digit > "5" || path.getc(at + 8) != "]")
+      return -1;
+    return int'(digit - "0");
+  endfunction
+
+  function automatic int unsigned edge_count(int p, int h, int pin);
+    int k;
+    k = macro_index[p][h];
+    if (pin == 0)
+      return fakeregfile_128x64_edges::write_edges[k] - edge_base[p][h][0];
+    return fakeregfile_128x64_edges::read_edges[k] - edge_base[p][h][1];
+  endfunction
+
+  // Place every macro and open the window
+  function automatic void start_edge_count();
+    int found [NUM_PORTS][2];
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int h = 0; h < 2; h++)
+        found[p][h] = 0;
+    if (fakeregfile_128x64_edges::path.size() != 2 * NUM_PORTS)
+      fail($sformatf("%0d macro instances counting clock edges, expected %0d", fakeregfile_128x64_edges::path.size(),
+                     2 * NUM_PORTS));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < fakeregfile_128x64_edges::path.size(); k++) begin
+      string path;
+      int port;
+      int half;
+      path = fakeregfile_128x64_edges::path[k];
+      port = path_port(path);
+      half = find_text(path, "u_sram_low") >= 0 ? 0 : find_text(path, "u_sram_high") >= 0 ? 1 : -1;
+      if (port < 0 || half < 0) begin
+        fail($sformatf("no input port and half found in the macro path %s", path));
+        continue;
+      end
+      found[port][half]++;
+      macro_index[port][half] = k;
+      edge_base[port][half][0] = fakeregfile_128x64_edges::write_edges[k];
+      edge_base[port][half][1] = fakeregfile_128x64_edges::read_edges[k];
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int h = 0; h < 2; h++)
+        if (found[p][h] != 1)
+          fail($sformatf("%0d %s macros of input %0d found, expected 1", found[p][h], HALF_NAME[h], p));
+    $display("  Counting clock edges at the wclk and rclk pins of %0d macros from cycle %0d",
+             fakeregfile_128x64_edges::path.size(), cycle);
+  endfunction
+
+  function automatic void report_edge_count();
+    string line;
+    line = "    SRAM wclk/rclk edges, low and high macro of inputs 0 to 5:";
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++)
+      line = {line, $sformatf(" %0d/%0d %0d/%0d", edge_count(p, 0, 0), edge_count(p, 0, 1), edge_count(p, 1, 0),
+                              edge_count(p, 1, 1))};
+    $display("%s", line);
+  endfunction
+
+  // Fail on any edge at an input other than the active one, and on a silent active input
+  function automatic void check_edge_count(string what, int active);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int h = 0; h < 2; h++)
+        for (int pin = 0; pin < 2; pin++) begin
+          if (p != active && edge_count(p, h, pin) != 0)
+            fail($sformatf("%s: %0d %s edges at the %s macro of input %0d, which must not be clocked", what,
+                           edge_count(p, h, pin), PIN_NAME[pin], HALF_NAME[h], p));
+          if (p == active && edge_count(p, h, pin) == 0)
+            fail($sformatf("%s: no %s edge at the %s macro of active input %0d", what, PIN_NAME[pin], HALF_NAME[h], p));
+        end
+  endfunction
+
   // Class of each VC
   function automatic int vc_class(int vc);
     if (vc < 2)
@@ -1432,11 +1528,14 @@ module xbar_tb;
   // No traffic, quiet bus
   task automatic run_idle();
     $display("Holding the switch idle with the time base running");
+    start_edge_count();
     /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++) begin
       wait_cycles(500);
       $display("  cycle %0d", cycle);
+      report_edge_count();
     end
+    check_edge_count("idle", -1);
     /*verilator unroll_disable*/
     for (int o = 0; o < NUM_PORTS; o++)
       if (bench_tx_count[o] != 0)
@@ -1450,14 +1549,19 @@ module xbar_tb;
     $display("Streaming input 0 to output 4 at half rate on VC 0");
     source_half_rate[0] = 1'b1;
     stream_exact_next[0][0] = 1'b1;
+    start_edge_count();
     start_stream(0, 0, 4, -12);
     /*verilator unroll_disable*/
     for (int k = 0; k < 5; k++) begin
       wait_cycles(480);
       $display("  cycle %0d, %0d flits sent on output 4", cycle, bench_tx_count[4]);
+      report_edge_count();
     end
     stop_streams();
     wait_drain(1000, "partial");
+    $display("  drained at cycle %0d", cycle);
+    report_edge_count();
+    check_edge_count("partial", 0);
     /*verilator unroll_disable*/
     for (int o = 0; o < NUM_PORTS; o++)
       if (o != 4 && bench_tx_count[o] != 0)
