@@ -79,14 +79,63 @@ neither monitor is kept::
 
 The mutant netlist is also flat and keeps only the names of macros and cell
 instances, so the bridge registers could not be observed there in any case.
-The stability of the held request therefore rests on the RTL and on the
-crossing scheme in the sign-off configuration, and the bench does not check
-it.
+The bench therefore does not check the held request itself. Its write data
+is now checked at the pins, as the next section describes.
+
+Held AHB write data
+-------------------
+
+Mutant 104 loads the held write data register of the bridge from
+``ahb_hwdata`` on every ``hclk`` edge instead of only when a request is
+sent. Back-to-back writes can't show it at any clock ratio. A case was
+written in a scratch copy of the bench that writes different data to the
+24 ``RATE``, six ``TX_COUNT`` and six ``RX_COUNT`` registers and to
+``IRQ_EN``, one write after the other, and reads them all back with ``clk``
+at 4, 6.3 and 11.7 ``hclk`` periods. It passed with the mutant applied by
+hand to a scratch copy of the RTL, and its 225 AHB trace lines matched the
+clean RTL's. The master must hold ``ahb_hwdata`` through the wait states,
+and the data phase can't end before the acknowledge, which the ``clk`` side
+returns three cycles after the access. The register therefore reloads the
+same data for as long as the access can still use it.
+
+The data on the bus can change under a pending request only through an AHB
+reset. Section "AHB reset (ahb_hresetn)" of the Sestriere-XBAR interface
+states that an access that had already crossed into the ``clk`` domain
+still takes place there, once. The bench drives ``ahb_hwdata`` to 0 during
+the reset, and the mutant writes that 0 when the access comes after the
+next ``hclk`` edge. At the stated clocks the access comes within three
+``clk`` cycles (3.2 ns) of the request, ahead of that edge (3.75 ns), so the
+existing AHB-reset cases pass.
+
+The ``ahb_reset`` run now repeats its six AHB-reset cases with ``clk`` at
+3.7 ``hclk`` periods (13.873 ns), then returns to the stated period. The
+ratio is not a whole number, so the two clocks meet at a new phase in each
+case. This pass is outside the stated ``clk`` period, where the bound of 3
+``hclk`` cycles on the access does not hold. The run doesn't time the
+access, and every other check of the run holds there. With the mutant in a
+scratch copy of the RTL, the cases that reset 1, 3 and 5 cycles into the
+write fail, and the clean RTL passes (also from three random starts)::
+
+    AHB resets again with clk at 13.873 ns, 3.7 hclk periods
+    ERROR 3461.322 ns cycle 1631: TX_COUNT 5 read 0000000c: the interrupted write of 08240000 took place late, twice or with other data
+    ERROR 4224.392 ns cycle 1686: TX_COUNT 5 read 0000000c: the interrupted write of 08340000 took place late, twice or with other data
+    ERROR 4876.470 ns cycle 1733: TX_COUNT 5 read 0000000c: the interrupted write of 08440000 took place late, twice or with other data
+    BENCH FAIL
+
+Sign-off's mutant netlist gives the same three lines when its
+``104.log.cmd`` is repeated, and the mutation check now lists mutant 104 as
+caught by ``test=ahb_reset`` (run ``bench-mutants2``). The slow pass also
+reaches the one branch that no run took before, a request that waits in
+the bridge for an earlier acknowledge after an AHB reset
+(``xbar_ahb_bridge.sv`` line 127), so branch coverage is now 100 %.
+Gate-level simulation of the synthesized and final netlists passes all 24
+items, and each ``ahb_reset`` log shows the slow pass (run
+``tb-gatesim2``, ``signoff run --only gatesim``).
 
 Survivors
 ---------
 
-The remaining four change no output in any run that the specification
+The remaining three change no output in any run that the specification
 allows. All twelve runs pass under each.
 
 .. list-table::
@@ -104,14 +153,10 @@ allows. All twelve runs pass under each.
    * - 94, region clock enable of port 4 stuck at 1
      - An idle region then clocks only slots marked invalid, which make no
        offer. Only power changes, at a region gate that the bench can't see.
-   * - 104, AHB write data captured while no request is taken
-     - The clk side uses the held data within three clk cycles of the
-       request, before the next hclk edge can change it.
 
-Mutants 94 and 104 break the specification's idle-power property and the
-rule that the held request is stable while the handshake phases differ.
-RTL simulation at the specified clocks can't show either at the pins. The
-power ratio check measures the first on the final netlist.
+Mutant 94 breaks the specification's idle-power property, which RTL
+simulation can't show at the pins. The power ratio check measures it on
+the final netlist.
 
 Before and after
 ----------------
@@ -122,24 +167,31 @@ Before and after
    * - Figure
      - Run ``signoff-third``
      - Run ``bench-mutants``
+     - Run ``bench-mutants2``
    * - Mutants caught, all modules
      - 27 of 30
+     - 28 of 30
      - 28 of 30
    * - Mutants caught, control logic
      - 18 of 20
      - 18 of 20
+     - 19 of 20
    * - Survivors
      - 7, 17, 26, 94, 104
      - 17, 26, 94, 104
+     - 17, 26, 94
    * - Line coverage
      - 100 %
+     - 100 % (569 of 569)
      - 100 % (569 of 569)
    * - Branch coverage
      - 99.49 %
      - 99.49 % (195 of 196)
+     - 100 % (196 of 196)
    * - Bench time, twelve runs (``rtl_simulation_s``)
      - 13.1 s
      - 12.2 s
+     - 10.9 s
 
 Run ``bench-mutants`` was ``signoff run --only
 design,bench,mutants,coverage -j 3`` on the working tree at commit a4def06
@@ -147,3 +199,11 @@ with the new bench, and passed all four checks with the same draw as
 before. Because the macro model changed, the macros check was run as well
 and passes 7 of 7 items (run ``tb-macros``). The power check, which also
 simulates the model, was not run.
+
+Run ``bench-mutants2`` was the same command on the working tree at commit
+dc7ec02 with the slow AHB-reset pass, and passed all four checks with the
+same draw. The ``ahb_reset`` run grew from 3.3 us to 7.3 us of simulated
+time. The bench time is lower although that run is longer, so it varies with
+the load on the machine more than with the runs. The macros and power
+checks were not run, because neither the macro model nor the workload run
+changed.

@@ -2556,6 +2556,8 @@ module xbar_tb;
     ahb_result_t read5;
     string parity;
     string outcome;
+    real stated_period;
+    stated_period = clk_period;
     data_cycles = '{-1, 0, 1, 3, 5, 8};
     odd = '{1, 1, 1, 0, 1, 1};
 
@@ -2566,61 +2568,82 @@ module xbar_tb;
     start_stream(1, 1, 5, 0);
     wait_cycles(50);
 
+    // Repeat the AHB resets with clk slower than hclk
+    // At the stated clocks the core takes a crossed write within 3 hclk cycles, before the bus can change
+    // ahb_hwdata, so held write data that followed the bus through the AHB reset would go unseen. The
+    // second pass runs clk at 3.7 hclk periods, a ratio that is not a whole number, so the edges meet at a
+    // new phase in each case.
     /*verilator unroll_disable*/
-    for (int k = 0; k < 6; k++) begin
-      base4 = 32'h1000_0000 * (k + 1);
-      base5 = 32'h0100_0000 * (k + 1);
-      base5_new = 32'h0800_0000 + 32'h0010_0000 * k;
-      ahb_clear_results();
-      w5 = ahb_push(AHB_TRANSFER, 1'b1, tx_count_address(5), 3'd2, base5, CHECK_OKAY, 32'h0, 0, "TX_COUNT 5 base");
-      if ((ahb_transfers + 2) % 2 != (odd[k] ? 1 : 0))
-        reg_expect(REG_ID, ID_VALUE, "ID between transfers");
-      w4 = ahb_push(AHB_TRANSFER, 1'b1, tx_count_address(4), 3'd2, base4, CHECK_OKAY, 32'h0, 0, "TX_COUNT 4 base");
-      ahb_delay(20);
-      if (data_cycles[k] < 0)
-        x = ahb_push(AHB_RESET_IDLE, 1'b0, 12'h0, 3'd0, 32'h0, CHECK_NONE, 32'h0, 0, "AHB reset while idle");
-      else
-        x = ahb_push(AHB_RESET_WRITE, 1'b1, tx_count_address(5), 3'd2, base5_new, CHECK_NONE, 32'h0, data_cycles[k],
-                     "AHB reset in a write");
-      r4 = ahb_push(AHB_TRANSFER, 1'b0, tx_count_address(4), 3'd2, 32'h0, CHECK_OKAY, 32'h0, 0,
-                    "first transfer after the AHB reset");
-      r5 = reg_read(tx_count_address(5));
-      reg_expect(rate_address(3, 1), 32'h155, "RATE untouched by the AHB reset");
-      ahb_sync();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        @(negedge clk);
+        clk_period = 3.7 * HCLK_PERIOD;
+        wait_cycles(4);
+        $display("AHB resets again with clk at %0.3f ns, %0.1f hclk periods", clk_period, clk_period / HCLK_PERIOD);
+      end
 
-      result = ahb_results[x];
-      read4 = ahb_results[r4];
-      read5 = ahb_results[r5];
-      parity = odd[k] ? "odd" : "even";
-      outcome = !result.completed ? "open" : result.error ? "ended with ERROR" : "completed";
-      if (data_cycles[k] < 0)
-        $display("AHB reset with the bus idle after an %s number of transfers", parity);
-      else
-        $display("AHB reset %0d cycles into a write, after an %s number of transfers, write %s", data_cycles[k],
-                 parity, outcome);
-      if (!count_fits(4, read4.data, base4, ahb_results[w4].addr_cycle, ahb_results[w4].done_cycle,
-                      read4.addr_cycle, read4.done_cycle))
-        fail($sformatf("TX_COUNT 4 read %08h after the AHB reset: an earlier write repeated or counts were lost (base %08h, %0d to %0d flits since)",
-                       read4.data, base4, count_tx(4, ahb_results[w4].done_cycle + 4, read4.addr_cycle - 4),
-                       count_tx(4, ahb_results[w4].addr_cycle - 4, read4.done_cycle + 4)));
-      if (data_cycles[k] < 0 || (result.completed && result.error)) begin
-        if (!count_fits(5, read5.data, base5, ahb_results[w5].addr_cycle, ahb_results[w5].done_cycle,
-                        read5.addr_cycle, read5.done_cycle))
-          fail($sformatf("TX_COUNT 5 read %08h, a write that the bus did not complete took place", read5.data));
-      end else if (result.completed) begin
-        if (!count_fits(5, read5.data, base5_new, result.addr_cycle, result.done_cycle, read5.addr_cycle, read5.done_cycle))
-          fail($sformatf("TX_COUNT 5 read %08h after a completed write of %08h", read5.data, base5_new));
-      end else begin
-        // The interrupted write may take place once, within a few cycles of its address phase, or not at all
-        if (count_fits(5, read5.data, base5_new, result.addr_cycle, result.addr_cycle + 12, read5.addr_cycle, read5.done_cycle))
-          $display("  interrupted write took place once");
-        else if (count_fits(5, read5.data, base5, ahb_results[w5].addr_cycle, ahb_results[w5].done_cycle,
-                            read5.addr_cycle, read5.done_cycle))
-          $display("  interrupted write was dropped");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 6; k++) begin
+        base4 = 32'h1000_0000 * (k + 1) + 32'h0004_0000 * pass;
+        base5 = 32'h0100_0000 * (k + 1) + 32'h0004_0000 * pass;
+        base5_new = 32'h0800_0000 + 32'h0010_0000 * k + 32'h0004_0000 * pass;
+        ahb_clear_results();
+        w5 = ahb_push(AHB_TRANSFER, 1'b1, tx_count_address(5), 3'd2, base5, CHECK_OKAY, 32'h0, 0, "TX_COUNT 5 base");
+        if ((ahb_transfers + 2) % 2 != (odd[k] ? 1 : 0))
+          reg_expect(REG_ID, ID_VALUE, "ID between transfers");
+        w4 = ahb_push(AHB_TRANSFER, 1'b1, tx_count_address(4), 3'd2, base4, CHECK_OKAY, 32'h0, 0, "TX_COUNT 4 base");
+        ahb_delay(20);
+        if (data_cycles[k] < 0)
+          x = ahb_push(AHB_RESET_IDLE, 1'b0, 12'h0, 3'd0, 32'h0, CHECK_NONE, 32'h0, 0, "AHB reset while idle");
         else
-          fail($sformatf("TX_COUNT 5 read %08h: the interrupted write took place late or twice", read5.data));
+          x = ahb_push(AHB_RESET_WRITE, 1'b1, tx_count_address(5), 3'd2, base5_new, CHECK_NONE, 32'h0, data_cycles[k],
+                       "AHB reset in a write");
+        r4 = ahb_push(AHB_TRANSFER, 1'b0, tx_count_address(4), 3'd2, 32'h0, CHECK_OKAY, 32'h0, 0,
+                      "first transfer after the AHB reset");
+        r5 = reg_read(tx_count_address(5));
+        reg_expect(rate_address(3, 1), 32'h155, "RATE untouched by the AHB reset");
+        ahb_sync();
+
+        result = ahb_results[x];
+        read4 = ahb_results[r4];
+        read5 = ahb_results[r5];
+        parity = odd[k] ? "odd" : "even";
+        outcome = !result.completed ? "open" : result.error ? "ended with ERROR" : "completed";
+        if (data_cycles[k] < 0)
+          $display("AHB reset with the bus idle after an %s number of transfers", parity);
+        else
+          $display("AHB reset %0d cycles into a write, after an %s number of transfers, write %s", data_cycles[k],
+                   parity, outcome);
+        if (!count_fits(4, read4.data, base4, ahb_results[w4].addr_cycle, ahb_results[w4].done_cycle,
+                        read4.addr_cycle, read4.done_cycle))
+          fail($sformatf("TX_COUNT 4 read %08h after the AHB reset: an earlier write repeated or counts were lost (base %08h, %0d to %0d flits since)",
+                         read4.data, base4, count_tx(4, ahb_results[w4].done_cycle + 4, read4.addr_cycle - 4),
+                         count_tx(4, ahb_results[w4].addr_cycle - 4, read4.done_cycle + 4)));
+        if (data_cycles[k] < 0 || (result.completed && result.error)) begin
+          if (!count_fits(5, read5.data, base5, ahb_results[w5].addr_cycle, ahb_results[w5].done_cycle,
+                          read5.addr_cycle, read5.done_cycle))
+            fail($sformatf("TX_COUNT 5 read %08h, a write that the bus did not complete took place", read5.data));
+        end else if (result.completed) begin
+          if (!count_fits(5, read5.data, base5_new, result.addr_cycle, result.done_cycle, read5.addr_cycle, read5.done_cycle))
+            fail($sformatf("TX_COUNT 5 read %08h after a completed write of %08h", read5.data, base5_new));
+        end else begin
+          // The interrupted write may take place once, within a few cycles of its address phase, or not at all
+          if (count_fits(5, read5.data, base5_new, result.addr_cycle, result.addr_cycle + 12, read5.addr_cycle, read5.done_cycle))
+            $display("  interrupted write took place once");
+          else if (count_fits(5, read5.data, base5, ahb_results[w5].addr_cycle, ahb_results[w5].done_cycle,
+                              read5.addr_cycle, read5.done_cycle))
+            $display("  interrupted write was dropped");
+          else
+            fail($sformatf("TX_COUNT 5 read %08h: the interrupted write of %08h took place late, twice or with other data",
+                           read5.data, base5_new));
+        end
       end
     end
+
+    // Restore the stated clk
+    @(negedge clk);
+    clk_period = stated_period;
+    wait_cycles(4);
 
     stop_streams();
     wait_drain(3000, "AHB resets");
