@@ -67,12 +67,10 @@ proc net_shapes { block } {
 remove_fillers
 set before [net_shapes $block]
 set held [dict create]
-set places [dict create]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     dict set held [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
   }
 }
 
@@ -119,89 +117,56 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets changed, wires of $cleared of them cleared"
 
-# Clear the wires of the cells beside new and moved cells
-# An ECO route stopped with DRT-1231 (a pin without access point) on a
-# flip-flop beside new hold buffers, because a routed pin kept an access
-# point that its new neighbour blocks. Every net of a cell within 1 um of a
-# new or moved cell is routed again, clock nets aside, which a retry below
-# clears when one of their pins stops the route.
-set bin [ord::microns_to_dbu 5.0]
-set margin [ord::microns_to_dbu 1.0]
-set bins [dict create]
-set moved {}
-foreach inst [$block getInsts] {
-  if { [string match FILLER* [[$inst getMaster] getName]] } {
+# Clear the wires of every other signal net
+# The ECO route stopped twice with DRT-1231 (a pin without access point),
+# at scan inputs that new hold buffers drive, also with the wires of every
+# cell within 1 um of a new or moved cell cleared. Every signal net is
+# routed again on its guides, so that each pin's access is found anew.
+# Clock nets keep their wires.
+set cleared_all 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
     continue
   }
-  set box [$inst getBBox]
-  for { set x [expr {[$box xMin] / $bin}] } { $x <= [$box xMax] / $bin } { incr x } {
-    for { set y [expr {[$box yMin] / $bin}] } { $y <= [$box yMax] / $bin } { incr y } {
-      dict lappend bins "$x $y" $inst
-    }
-  }
-  set name [$inst getName]
-  if { ![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] } {
-    lappend moved $inst
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared_all
   }
 }
-proc clear_neighbour_wires { block insts bins bin margin skipped } {
-  set neighbours [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_low [expr {[$box yMin] - $margin}]
-    set y_high [expr {[$box yMax] + $margin}]
-    for { set x [expr {$x_low / $bin}] } { $x <= $x_high / $bin } { incr x } {
-      for { set y [expr {$y_low / $bin}] } { $y <= $y_high / $bin } { incr y } {
-        if { ![dict exists $bins "$x $y"] } {
-          continue
-        }
-        foreach other [dict get $bins "$x $y"] {
-          set other_box [$other getBBox]
-          if { [$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high &&
-               [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high } {
-            dict set neighbours [$other getName] $other
-          }
-        }
-      }
-    }
-  }
-  set cleared 0
-  dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] in $skipped } {
-        continue
-      }
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  return [list [dict size $neighbours] $cleared]
-}
-lassign [clear_neighbour_wires $block $moved $bins $bin $margin {POWER GROUND CLOCK}] neighbour_count neighbour_cleared
-puts "eco: [llength $moved] cells new or moved, $neighbour_count cells beside them, wires of $neighbour_cleared more nets cleared"
+puts "eco: wires of $cleared_all more signal nets cleared"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # Route the changed nets and fill again
-# A pin left without access point clears the wires of its cell and its
-# neighbours, and the route runs again, three times at most.
+# A route stopped by DRT-1231 clears every wire of the stopped cell and
+# runs again, three times at most. The error names only its code, so the
+# pin is read from the log.
+set log_path [string map {/results/ /logs/} $results]/6_eco.log
 for { set attempt 1 } { 1 } { incr attempt } {
   if { ![catch { detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 } message] } {
     break
   }
-  if { $attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+  set pin_name ""
+  if { [file exists $log_path] } {
+    set log [open $log_path]
+    foreach line [split [read $log] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $log
+  }
+  if { $attempt > 3 || $pin_name eq "" } {
     error $message
   }
   set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   if { $inst eq "NULL" } {
     error $message
   }
-  lassign [clear_neighbour_wires $block [list $inst] $bins $bin $margin {POWER GROUND}] neighbour_count neighbour_cleared
-  puts "eco: route attempt $attempt stopped at $pin_name, wires of $neighbour_cleared nets of $neighbour_count cells cleared"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: route attempt $attempt stopped at $pin_name, wires of its cell cleared"
 }
 set antennas [repair_antenna_rounds eco $reports/6_eco_drc.rpt $reports/6_eco_antennas.log]
 if { $antennas > 0 } {
