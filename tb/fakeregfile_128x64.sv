@@ -1,11 +1,15 @@
 // Register file macro model
 
 // Clock edges of every instance, read by the testbench
+// Icarus, which runs the own reset and scan checks, has no queue methods on
+// package variables, so the counting is left out there.
+`ifndef __ICARUS__
 package fakeregfile_128x64_edges;
   string path [$];
   int unsigned write_edges [$];
   int unsigned read_edges [$];
 endpackage
+`endif
 
 module fakeregfile_128x64 (
   input  logic wclk,
@@ -35,6 +39,7 @@ module fakeregfile_128x64 (
 
   // Count clock edges
   // An edge before the instance has registered, which a random start can give at time zero, is not counted.
+`ifndef __ICARUS__
   int edge_index = -1;
 
   initial begin
@@ -51,5 +56,6 @@ module fakeregfile_128x64 (
   always @(posedge rclk)
     if (edge_index >= 0)
       fakeregfile_128x64_edges::read_edges[edge_index]++;
+`endif
 
 endmodule
