@@ -43,3 +43,11 @@ route-third,2026-12-20,fed1642,route,,,,0,0,,,"detailed route 23 min at eight th
 final-third,2026-12-20,fed1642,final,-0.0137,-0.1086,-0.0041,0,0,,13269,"OpenRCX parasitics: func SS setup -13.7 ps on the allocator loop, FF hold -4.1 ps; utilization 51%"
 eco-third,2026-12-20,fed1642,eco,0.0055,0.0,0.0049,0,0,,,"10 cells resized, 1161 hold buffers at a 5 ps margin, 2405 nets routed again"
 signoff-third,2026-12-20,fed1642,signoff,0.005459,0.0,0.004538,0,0,58907,9890,"SIGNOFF OPEN: 25 checks pass; open clocks (slew 91.7 ps at TT at 6 pins) and goals (port skew 30.6 ps); see signoff-third.rst"
+cts-fourth,2026-12-20,3a15676,cts,0.01128,0.0,0.00126,,,58290,,"clock_adjust.tcl: 1 delay buffer removed, 13 leaf buffers, 2 gates delayed; largest arrival 325.8 ps, port registers within 21.9 ps, sink slew 47.1 ps (placement estimate); 3205 hold buffers at 5 ps"
+grt-fourth,2026-12-20,3a15676,grt,0.02016,0.0,0.00144,0,,,13371,"setup repaired to 20 ps from -19.28 ps (TNS -475.9 ps), 409 hold buffers; see setup-closure.rst"
+route-fourth,2026-12-20,3a15676,route,,,,0,0,,,"detailed route at eight threads, no markers at the end; 506946 um"
+final-fourth,2026-12-20,3a15676,final,0.0141,0.0,-0.0047,0,0,,13371,"OpenRCX parasitics before the ECO round: func SS setup +14.1 ps, FF hold -4.7 ps"
+eco-fourth-a,2026-12-20,4763a1b,eco,,,,,,,,"failed: DRT-1231 at g_port[4].u_input_port.stage_data[2][332]/SI after 471 hold buffers; see setup-closure.rst"
+eco-fourth-b,2026-12-20,037820b,eco,,,,,,,,"failed: DRT-1231 at g_port[1].u_input_port.stage_data[0][331]/SI with the wires of 22679 neighbour nets cleared"
+eco-fourth,2026-12-20,69902b8,eco,0.0148,0.0,0.0011,0,0,,,"471 hold buffers, every signal net routed again on its guides, 0 violations"
+signoff-fourth,2026-12-20,69902b8,signoff,0.014775,0.0,0.001099,0,0,59331,9934,"SIGNOFF PASS, 27 checks pass; clock slew 34.1 ps at TT, port skew 19.8 ps, insertion mean 283.4 ps; see clock-closure.rst"
