@@ -5,15 +5,19 @@ The plan was reviewed before design work against the requirements alone.
 Each finding below was shown with a failing case. The tables give the fix
 that the plan took, or the reason for none, and the test or run that covers
 it. A later review of the plan added the cases S1 to S5, and the runs to
-sign-off added the closure findings C1 to C19.
+sign-off added the closure findings C1 to C21.
 
 A finding is serious when its failing case breaks a target of the
 specification or fails a sign-off check, and minor when it costs margin,
 power or time, or leaves a check weaker than it should be. Bench runs are
-named as in the plan's verification table. Every bench run passed on the
-RTL and on the synthesized and final netlists in run ``signoff-third``, the
-last full run. Runs are rows of ``runs/runs.csv``, most with a record in
-``runs/``.
+named as in the plan's verification table. Every bench run, with the
+macro clock edge counts and the slow AHB-reset pass, passed on the RTL and
+on the synthesized and final netlists in sign-off's ``bench`` and
+``gatesim`` checks of run ``signoff-fourth``, the release run, whose
+sign-off ended SIGNOFF PASS. The changed testbench had passed before on the
+RTL in run ``bench-mutants2`` and on both netlists in run
+``tb-gatesim2``.
+Runs are rows of ``runs/runs.csv`` or are named in a record in ``runs/``.
 
 Plan review
 -----------
@@ -34,7 +38,7 @@ Plan review
      - Utilization defined on the routed design, core planned at about
        26,000 um2 and fixed at RTL freeze from the first routed run
      - Floorplan check in CI, own utilization check and sign-off
-       ``goals`` on the routed database (run ``signoff-third``)
+       ``goals`` on the routed database (run ``signoff-fourth``)
    * - R2
      - Serious
      - Two LVT gating levels on an ungated tree of about 300 ps give 365 to
@@ -42,8 +46,8 @@ Plan review
      - SLVT clock cells, clock wires on M5 and above, budget re-derived, a
        trial tree on the first placed netlist, region term folded into the
        leaf enables after it (C1)
-     - Own clock insertion check at SS to every ``clk`` flip-flop and
-       macro clock pin, sign-off ``goals`` (run ``signoff-third``)
+     - Own clock insertion check at SS to every clock sink of both clocks
+       (C16), sign-off ``goals`` (run ``signoff-fourth``)
    * - R3
      - Serious
      - About 2.3 W/mm2 at full load. One feed point a bump exceeds 3% drop,
@@ -52,7 +56,7 @@ Plan review
        modelled by their footprint, the worse of two offsets, a run-time
        macro Liberty without internal power
      - Early drop analysis in ``make signoff``, sign-off ``ir`` and the own
-       IR check per rail (run ``signoff-third``)
+       IR check per rail (run ``signoff-fourth``)
    * - R4
      - Serious
      - North and south macro pairs at the edge centre cannot face both the
@@ -71,7 +75,7 @@ Plan review
      - A new head's deadline order is a cycle late, so one-flit packets on
        one VC reach only 50% of an output
      - A lone head takes a free output VC without the order
-     - ``workload`` throughput figure at 100 (run ``signoff-third``)
+     - ``workload`` throughput figure at 100 (run ``signoff-fourth``)
    * - R7
      - Serious
      - An idle port's closed region gate loses the first flit and blocks
@@ -143,7 +147,7 @@ Plan review
      - Yosys ``clockgate`` may let an enable block a synchronous reset
      - Gated banks put the reset inside the enable
      - Own four-state reset check on the RTL, the synthesized and the final
-       netlists (run ``signoff-third``)
+       netlists (run ``signoff-fourth``)
    * - m7
      - Minor
      - The ``hclk`` side learns late that the core left reset
@@ -216,8 +220,9 @@ Closure findings
 ----------------
 
 These came from the runs between the first placement and the last full
-run. Open findings are being worked. Each open miss of sign-off is also a
-row of ``signoff/pending``.
+run. Open findings are being worked. The rows of C13 and C14 left
+``signoff/pending`` with the clock tree adjustment (commit 4763a1b), so a
+full run that still misses either fails sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +242,7 @@ row of ``signoff/pending``.
        ``cts-trial``)
      - Region term folded into the leaf enables, one gating level
      - Own clock insertion check, sign-off ``goals`` (run
-       ``signoff-third``)
+       ``signoff-fourth``)
    * - C2
      - Serious
      - Closed
@@ -245,7 +250,7 @@ row of ``signoff/pending``.
        2.4% (run ``ir-early``)
      - M8 and M9 pitch halved to about 5.5 um
      - Early drop analysis, sign-off ``ir``, own IR check (run
-       ``signoff-third``)
+       ``signoff-fourth``)
    * - C3
      - Serious
      - Closed
@@ -256,7 +261,7 @@ row of ``signoff/pending``.
      - Each late sink moved in one step to the buffer up its own chain that
        brings it nearest the mean
      - Port register report of the clock tree stage, own clock insertion
-       check, sign-off ``clocks`` (run ``signoff-third``)
+       check, sign-off ``clocks`` (run ``signoff-fourth``)
    * - C4
      - Serious
      - Closed
@@ -264,8 +269,9 @@ row of ``signoff/pending``.
        and left the routed design at 52.5% utilization (runs
        ``cts-first``, ``signoff-first``)
      - Hold margins of 3 ps in the tree stage, 2 ps after global route and
-       5 ps in the ECO round
-     - Sign-off ``goals`` and ``slack`` (run ``signoff-third``)
+       5 ps in the ECO round. Since commit 3a15676 all three repair hold to
+       5 ps (C15)
+     - Sign-off ``goals`` and ``slack`` (run ``signoff-fourth``)
    * - C5
      - Serious
      - Closed
@@ -273,7 +279,7 @@ row of ``signoff/pending``.
        ports with no buffer (run ``signoff-first``)
      - ``scan_en`` repaired in the tree stage with its case analysis
        lifted, port buffers added before placement
-     - Sign-off ``electrical`` (run ``signoff-third``)
+     - Sign-off ``electrical`` (run ``signoff-fourth``)
    * - C6
      - Serious
      - Closed
@@ -283,7 +289,7 @@ row of ``signoff/pending``.
      - The bench judges link outputs from the third cycle of the first
        reset, and the bridge assertion waits for the core reset flag
      - Sign-off ``gatesim`` on the synthesized and final netlists from
-       three random starts and all ones (run ``signoff-third``)
+       three random starts and all ones (run ``signoff-fourth``)
    * - C7
      - Serious
      - Closed
@@ -292,7 +298,7 @@ row of ``signoff/pending``.
        ``signoff-second``)
      - Register arrays mapped to flip-flops a word per index right after
        elaboration (commit fed1642)
-     - Sign-off ``rtl`` (run ``signoff-third``). 1,473 of its 38,429
+     - Sign-off ``rtl`` (run ``signoff-fourth``). 1,473 of its 38,429
        compare points rest on 20,000 random cycles, not on a proof
    * - C8
      - Serious
@@ -300,7 +306,7 @@ row of ``signoff/pending``.
      - Hold at FF -1.55 ps on a scan-in pin after an ECO round at a 2 ps
        margin (run ``signoff-second``)
      - ECO round repairs hold to a 5 ps margin
-     - Sign-off ``slack`` (run ``signoff-third``)
+     - Sign-off ``slack`` (run ``signoff-fourth``)
    * - C9
      - Serious
      - Closed
@@ -308,7 +314,7 @@ row of ``signoff/pending``.
        ``ahb_htrans[0]`` (run ``signoff-first``)
      - ``[[allow]]`` entries in the sign-off configuration, each with its
        reason
-     - Sign-off ``structure`` (run ``signoff-third``)
+     - Sign-off ``structure`` (run ``signoff-fourth``)
    * - C10
      - Serious
      - Closed
@@ -316,7 +322,7 @@ row of ``signoff/pending``.
        ``signoff-first``)
      - ``make signoff`` writes the feed points again from the present grid
        before the sign-off run
-     - Sign-off ``ir`` and ``grid`` (run ``signoff-third``)
+     - Sign-off ``ir`` and ``grid`` (run ``signoff-fourth``)
    * - C11
      - Minor
      - Closed
@@ -324,7 +330,7 @@ row of ``signoff/pending``.
        them on M2 beside the pins (run ``route-first``)
      - Global routing capacity of M2 and M3 reduced
      - Router markers at the end of each route, sign-off ``routing`` (run
-       ``signoff-third``)
+       ``signoff-fourth``)
    * - C12
      - Minor
      - Closed
@@ -333,71 +339,131 @@ row of ``signoff/pending``.
        record)
      - ``secded`` races 960 heads with one stamp bit in error against clean
        heads
-     - Sign-off ``mutants`` (runs ``mutants-stamp``, ``signoff-third``)
+     - Sign-off ``mutants`` (runs ``mutants-stamp``, ``signoff-fourth``)
    * - C13
      - Serious
-     - Open
+     - Closed
      - Clock slew at TT of 91.7 ps at 6 of 11,952 clock pins, against
        60 ps. The ungated registers on ``clk`` sit on leaf nets of the
        tree as built that span up to 91 um (run ``signoff-third``, 132 ps
        at 31 pins in ``signoff-second``)
-     - Split those leaf nets. Not tried yet. Buffered lifts stopped in
-       timing repair with EST-0104
-     - Sign-off ``clocks``
+     - The clock tree adjustment gives each group of ungated registers more
+       than 25 um from its leaf buffer a BUFx4 at its centre (13 buffers),
+       and the late-sink lift moves a sink only to a tap within 25 um. The
+       clock tree stage of run ``signoff-fourth`` gave 47.1 ps at the worst
+       sink at SS on placement parasitics
+     - Sign-off ``clocks``: 34.1 ps at TT, 0 of 11,952 pins over 60 ps (run
+       ``signoff-fourth``, SIGNOFF PASS, the clock closure record)
    * - C14
      - Serious
-     - Open
+     - Closed
      - Port registers 30.6 ps from the mean arrival at SS, against 30 ps
        (run ``signoff-third``, 36.2 ps in ``signoff-second``). The same
-       ungated registers set it
-     - As C13
-     - Sign-off ``goals``
+       ungated registers and two gated banks that arrive early set it
+     - One delay buffer taken out ahead of the ungated branch, and a BUFx4
+       ahead of each of the two clock gates whose port registers arrived
+       more than 15 ps before the mean. The clock tree stage of run
+       ``signoff-fourth`` kept the ``clk`` port registers within 21.9 ps of
+       the mean on placement parasitics
+     - Sign-off ``goals``: 19.8 ps at SS
+       (``g_port[5].u_input_port.rx_vc_q[1]``, late), against 30 ps (run
+       ``signoff-fourth``, SIGNOFF PASS, the clock closure record)
    * - C15
      - Minor
-     - Open
-     - Setup closes only in the ECO round. The final database had -13.7 ps
+     - Closed
+     - Setup closed only in the ECO round. The final database had -13.7 ps
        at SS (TNS -108.6 ps) on the allocator loop from the ungated
        ``credit_nonzero_nogate`` registers, and the ECO round took it to
        +5.5 ps (runs ``final-third``, ``eco-third``)
-     - None yet
-     - Timing report of the final stage, sign-off ``slack``
+     - One delay buffer taken out ahead of the ungated branch, so that it
+       launches about 21 ps earlier, and setup repaired to 20 ps in global
+       route, because the routed and extracted design read 19 ps worse than
+       the global route estimate
+     - Timing report of the final stage: +14.1 ps at SS, TNS 0, before the
+       ECO round (run ``signoff-fourth``)
    * - C16
      - Minor
-     - Open
+     - Closed
      - The own clock insertion check reads 11,880 sinks (11,856 ``clk``
        flip-flop clock pins and 24 macro clock pins), against sign-off's
        11,952 registers and 24 macro clock pins. It measures ``clk`` only,
        and its sink list was not compared with sign-off's (run
        ``signoff-third``)
-     - None yet
-     - None yet
+     - The check reads every clock sink of both clocks, 11,976 in all
+       (11,952 register clock pins and 24 macro clock pins), fails by name
+       on a sink without a clock arrival, and prints sign-off's count beside
+       its own (commit 8184241). A must-fail case with an open macro
+       ``wclk`` joins its self-test
+     - Own clock insertion check and its self-test. In run
+       ``signoff-fourth`` it read 11,976 sinks, printed beside sign-off's
+       tree count of 11,964. The difference is the 12 ``wclk`` pins that
+       sign-off's tree count leaves out. The largest insertion was 321.6 ps
+       at SS
    * - C17
      - Minor
-     - Open
-     - Mutants 7, 94 and 104 survive (27 of 30 and 18 of 20 caught, run
-       ``signoff-third``). Mutants 7 (test enable of a write clock gate
-       stuck at 1) and 94 (region clock enable of port 4 stuck at 1) change
-       only power, which the power ratio check measures on the final
-       netlist and the bench does not. Mutant 104 (AHB write data captured
-       while no request is taken) breaks the rule that the held request is
-       stable while the phases differ, which RTL simulation at the
-       specified clocks cannot show
-     - None yet. Mutants 17 and 26 change no output that the specification
-       allows, as the mutant record shows
-     - Sign-off ``mutants``, which passes its bars
+     - Closed
+     - Mutants 7 and 104 survived (27 of 30 and 18 of 20 caught, run
+       ``signoff-third``). Mutant 7 (test enable of a write clock gate
+       stuck at 1) changes only power. Mutant 104 (AHB write data captured
+       while no request is taken) shows only when, after an AHB reset, an
+       access reaches the ``clk`` side after the next ``hclk`` edge, which
+       the stated clocks never allow
+     - The macro model counts the clock edges at every macro, and the
+       ``idle`` and ``partial`` runs fail on an edge at a macro that must
+       stay stopped. The ``ahb_reset`` run repeats its AHB-reset cases with
+       ``clk`` at 3.7 ``hclk`` periods
+     - Sign-off ``mutants``: 28 of 30 and 19 of 20 caught, mutant 7 by
+       ``idle`` and mutant 104 by ``ahb_reset``, survivors 17, 26 and 94
+       (run ``signoff-fourth``, and runs ``bench-mutants`` and
+       ``bench-mutants2`` of the mutant record). Sign-off ``coverage``
+       lists no uncovered line or branch (run ``signoff-fourth``)
    * - C18
      - Minor
-     - Open
+     - Closed
      - CI took 1,319 s, 22 minutes, against the 20 minutes aimed at, 898 s
        of it in the flow through global placement (CI run on commit
        1fa3574)
-     - None yet
-     - Step times in the CI log
+     - CI runs in three lanes side by side: the bench, the self-tests and
+       the flow
+     - CI with the lane script from a fresh clone of commit a4def06 in
+       1,008 s, all 8 steps passed (the CI lanes record)
    * - C19
      - Minor
-     - Open
+     - Closed
      - The README picture (``runs/routed.png``, drawn from the GDS in the
-       GDS step) shows the standard-cell area as one flat colour, so cells,
-       wires and the power mesh cannot be seen (run ``signoff-third``)
-     - None yet
+       GDS step) showed the standard-cell area as one flat colour, so cells,
+       wires and the power mesh could not be seen (run ``signoff-third``)
+     - ``flow/scripts/routed_boxes.tcl`` and ``routed_image.py`` draw the
+       picture from the final database: macros, standard cells, rows, the
+       M8 and M9 straps over the north-east quarter and the pin sides, with a
+       legend. Signal wires are not drawn. ``make signoff`` does not draw
+       it. The picture shows run ``signoff-fourth``, as its caption says
      - The picture itself
+   * - C20
+     - Minor
+     - Open
+     - Mutant 94 (region clock enable of port 4 stuck at 1) survives
+       (runs ``bench-mutants2`` and ``signoff-fourth``). An idle region then clocks only slots
+       marked invalid, so only power changes, at a region gate that no pin
+       shows
+     - None. Monitors that counted edges at the region gates were written,
+       but sign-off's design check rejects a testbench that reaches inside
+       the design, so none was kept (the mutant record). The power ratio
+       check holds the idle power of the final netlist, but runs on no
+       mutant
+     - None
+   * - C21
+     - Serious
+     - Closed
+     - The ECO round of run ``signoff-fourth`` stopped twice in detailed
+       route with DRT-1231, a flip-flop ``SI`` pin without an access point
+       beside the new hold buffers (commits 4763a1b and 037820b, 471 hold
+       buffers)
+     - The ECO round clears the wires of every signal net and routes them
+       all again, and retries a route stopped by DRT-1231 (commit 69902b8).
+       The third try routed with no violation, with +14.8 ps of setup at SS
+       and +1.1 ps of hold at FF on the flow's own extraction, below the
+       5 ps hold margin of the round
+     - Sign-off ``routing``, ``drc`` and ``slack`` passed (run
+       ``signoff-fourth``), with +14.8 ps of setup at SS and +1.1 ps of
+       hold at FF. The hold margin stays thin

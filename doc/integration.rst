@@ -8,14 +8,16 @@ SoC's network. The interface specification gives the behaviour at the
 pins, the plan gives the floorplan and clocks, and the power note (Power
 and IR drop) gives the power and drop figures.
 
-The measured figures below come from run ``signoff-third`` (commit
-fed1642), the last full ``make signoff``. The block is not signed off. The
-misses of that run are listed at the end.
+The measured figures below come from run ``signoff-fourth``, the release
+run (``make signoff THREADS=8``, commit 3a15676 for the flow stages up to
+the final database and 69902b8 for the ECO round). Its sign-off ended
+SIGNOFF PASS at commit 69902b8 and again at commit c3d972c on the same
+database, where every own check passed too. Each table names its run.
 
 Outline and area
 ----------------
 
-.. list-table:: Outline (run ``signoff-third``)
+.. list-table:: Outline (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Item
@@ -27,14 +29,14 @@ Outline and area
    * - Macros
      - 12 ``fakeregfile_128x64``, 3,371 um2, upright (R0 and MY)
    * - Standard cells
-     - 58,907 cells, 9,890 um2, and 130 um2 of taps. Fill and decap
+     - 59,331 cells, 9,934 um2, and 130 um2 of taps. Fill and decap
        excluded
    * - Utilization
-     - 51.02% (cells, taps and macros over the core)
+     - 51.19% (cells, taps and macros over the core)
    * - Routing layers
      - Signals M2 to M7, clocks M5 to M7, M8 and M9 power only
    * - Wire
-     - 507 mm, 685,272 vias
+     - 506 mm, 674,329 vias
 
 The abstract obstructs M1 to M9 over the whole die, so nothing can be
 routed over the block. You connect to the signal pins at the edges and to
@@ -47,7 +49,7 @@ Each port's pins lie on its own edge, in front of its macro pair. Pins on
 the west and east edges are on M4, those on the north and south edges on
 M5. At ``NUM_VC = 3`` each link port has 270 pins.
 
-.. list-table:: Pins by side (run ``signoff-third``)
+.. list-table:: Pins by side (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Side
@@ -99,7 +101,7 @@ its own port registers at that same arrival. The specification caps this
 block's insertion at 350 ps so that it matches the neighbouring switches
 and the memory controller on this clock.
 
-.. list-table:: Clock arrival at the registers (run ``signoff-third``)
+.. list-table:: Clock arrival at the registers (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Figure
@@ -107,27 +109,30 @@ and the memory controller on this clock.
      - TT
      - FF
    * - ``clk`` mean arrival (insertion)
-     - 284.3 ps
-     - 219.2 ps
-     - 183.9 ps
+     - 283.4 ps
+     - 218.5 ps
+     - 183.4 ps
    * - ``clk`` port registers, largest offset from the mean
-     - 30.6 ps
-     - 24.5 ps
-     - 21.3 ps
+     - 19.8 ps
+     - 18.2 ps
+     - 16.7 ps
    * - ``hclk`` mean arrival
      - 108.3 ps
      - 83.6 ps
      - 69.6 ps
    * - ``hclk`` port registers, largest offset from the mean
-     - 2.5 ps
-     - 2.1 ps
-     - 1.9 ps
+     - 2.6 ps
+     - 2.2 ps
+     - 2.0 ps
 
-At SS the latest ``clk`` sink is reached at 321.4 ps and the earliest, a
-macro write clock, at 240.0 ps (the project's clock insertion check on the
-final database). The port registers are meant to be within 30 ps of the
-mean, and at SS they reach 30.6 ps (``p4_tx_flit[16]`` at 253.7 ps). Budget
-that 0.6 ps on your side of the link until it is closed.
+At SS the latest clock sink is reached at 321.6 ps (the project's clock
+insertion check over all 11,976 sinks of both clocks on the final
+database). The earliest ``clk`` sink, a macro write clock, was reached at
+240.0 ps in run ``signoff-third``. Run ``signoff-fourth`` gives no such
+figure, because its check prints only the earliest sink of both clocks (an
+``hclk`` register at 113.3 ps). The port registers must be within 30 ps of
+the mean, and at SS they reach 19.8 ps (``g_port[5].u_input_port.rx_vc_q[1]``,
+late, at 303.2 ps).
 
 Port timing
 -----------
@@ -183,10 +188,10 @@ Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV, and
 ``rst_n`` and ``ahb_hresetn`` are timed as ordinary synchronous inputs.
 Paths between ``clk`` and ``hclk`` stay inside the block, bounded at 1 ns.
 
-In run ``signoff-third`` the worst output path had +224.2 ps of setup
-slack at SS (``p5_rx_credit[0]``) and +34.2 ps of hold slack at FF
-(``p4_tx_flit[19]``). Input paths lie within the block's worst setup slack
-of +5.5 ps at SS and hold slack of +4.5 ps at FF.
+In run ``signoff-fourth`` the worst output path had +228.2 ps of setup
+slack at SS (``p5_rx_credit[0]``) and +36.4 ps of hold slack at FF
+(``p2_tx_flit[37]``). Input paths lie within the block's worst setup slack
+of +14.8 ps at SS and hold slack of +1.1 ps at FF.
 
 Resets
 ------
@@ -220,8 +225,14 @@ power-up, assert both.
 
 Each reset alone in mid-traffic, with an access in the first cycle after
 it, is a testbench run (``core_reset`` with the link models reset alike,
-``ahb_reset``). Both passed on the RTL and on the synthesized and final
-netlists in run ``signoff-third``.
+``ahb_reset``). The ``ahb_reset`` run repeats its six AHB-reset cases with
+``clk`` at 3.7 ``hclk`` periods (13.873 ns) and then returns to the stated
+period. That pass lies outside the stated clocks and is there to show an
+interrupted write that takes place late or twice, because at the stated
+clocks the access reaches the ``clk`` side before the next ``hclk`` edge.
+Both runs passed, with the slow pass, on the RTL and on the synthesized and
+final netlists in sign-off's ``bench`` and ``gatesim`` checks of run
+``signoff-fourth``.
 
 Links
 -----
@@ -237,7 +248,7 @@ Full scan puts every flip-flop on one of eight chains. Chains 0 to 6 hold
 the ``clk`` flip-flops and chain 7 the ``hclk`` ones. No chain crosses
 between the clocks, and no chain inverts.
 
-.. list-table:: Scan chains (run ``signoff-third``)
+.. list-table:: Scan chains (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Chain
@@ -256,15 +267,15 @@ between the clocks, and no chain inverts.
 ``scan_en`` is high for shift and must be held low in functional mode. It
 reaches every scan flip-flop and the test pin of every clock gate, so a
 shift clocks every flip-flop whatever the enables. Its net is buffered
-inside the block (514 buffers in run ``signoff-third``). Shift both
+inside the block (514 buffers in run ``signoff-fourth``). Shift both
 ``clk`` and ``hclk`` at up to 100 MHz (10 ns). In mode ``shift`` every
 port, scan pins included, has an outside share of 3.0 ns against its own
 clock.
 
 The project's scan shift simulation on the final netlist shifted 6,857
 cycles through all eight chains and found each at its recorded length and
-without inversion (run ``signoff-third``). In mode ``shift`` sign-off gave
-+295.0 ps of setup slack at SS and +4.5 ps of hold slack at FF.
+without inversion (run ``signoff-fourth``). In mode ``shift`` sign-off gave
++289.7 ps of setup slack at SS and +1.1 ps of hold slack at FF.
 
 Power grid
 ----------
@@ -277,10 +288,10 @@ only on M9. The power note gives the strap sizes of every layer.
 The block's drop was judged with one bump array at 50 um pitch over the
 die, VDD and VSS bumps alternating in both directions, a VDD bump at the
 die centre and each bump feeding the M9 straps of its net under a 16 um
-square. At full load the block draws 62.6 mW at TT (an estimate, because
-the macros count 3 mW each), 89.5 mA on each rail.
+square. At full load the block draws 62.7 mW at TT (an estimate, because
+the macros count 3 mW each), 89.6 mA on each rail (run ``signoff-fourth``).
 
-.. list-table:: Static drop inside the block (run ``signoff-third``)
+.. list-table:: Static drop inside the block (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Rail
@@ -288,13 +299,13 @@ the macros count 3 mW each), 89.5 mA on each rail.
      - 1.25 x full load (scaled)
      - Left for the levels above within 21 mV (from the scaled figure)
    * - VDD
-     - 11.62 mV
-     - 14.53 mV
-     - 6.47 mV
+     - 11.43 mV
+     - 14.29 mV
+     - 6.71 mV
    * - VSS
-     - 9.70 mV
-     - 12.12 mV
-     - 8.88 mV
+     - 9.74 mV
+     - 12.17 mV
+     - 8.83 mV
 
 The specification's limit of 3% of 0.7 V at 1.25 times full load covers
 the whole path from the bump, and drops of the levels add. Your package and
@@ -348,7 +359,25 @@ The read-back step (``make handoff-readback``) reads the LEF with OpenROAD
 and each Liberty view with OpenSTA, checks that the Liberty pins match the
 LEF pins, and times the block as a cell against ``views/xbar_nodrive.sdc``
 at each corner. It checks only that the netlist, SPEF and SDC files exist
-and are not empty.
+and are not empty. Run ``signoff-fourth`` printed these read-back
+results (the setup and hold slacks are those of the block timed as a cell
+against ``views/xbar_nodrive.sdc``)::
+
+    readback: LEF macro xbar BLOCK, 166.320 x 166.320 um, 1748 signal pins, 2 supply pins, 1807 pin shapes, 13 obstructions
+    readback: PASS  LEF abstract
+    readback: Liberty xbar_SS, 1 cell xbar, 1750 pins, 2633 arc sets, 5266 arcs
+    readback:   pins match the 1750 of the LEF abstract
+    readback:   clocks clk hclk
+    readback:   setup slack 205.0 ps
+    readback:   hold slack 67.7 ps
+    readback: PASS  Liberty SS
+    readback:   setup slack 302.4 ps
+    readback:   hold slack 47.3 ps
+    readback: PASS  Liberty TT
+    readback:   setup slack 347.3 ps
+    readback:   hold slack 33.7 ps
+    readback: PASS  Liberty FF
+    readback: 4 passed, 0 failed
 
 Paths through the macros are timed on the kit's typical-only view of
 ``fakeregfile_128x64`` with a 10% derate, so they and the timing models
@@ -357,8 +386,10 @@ built on them are estimates.
 Open items
 ----------
 
-Run ``signoff-third`` ended SIGNOFF OPEN with two misses, both listed in
-``signoff/pending``. The clock slew at TT is 91.7 ps at six clock pins of
-ungated registers on ``clk``, against 60 ps. The port registers are
-30.6 ps from the mean arrival, against 30 ps. Neither changes a pin or a
-budget above. The design review lists every open finding.
+The two clock misses of the run before, clock slew at TT and the port
+register skew, are closed. Since commit 3a15676 the flow adjusts the clock
+tree after it is built, and in run ``signoff-fourth`` sign-off measured a
+largest clock slew of 34.1 ps at TT, with none of the 11,952 clock pins over
+60 ps, and the ``clk`` port registers within 19.8 ps of the mean arrival at
+SS, against 30 ps. Neither changed a pin or a budget above. The design
+review lists every finding that is still open.

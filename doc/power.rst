@@ -7,10 +7,13 @@ gates the read and write clock of each ``fakeregfile_128x64`` by its
 enable, so no macro is clocked while its port is idle. The power grid is a
 mesh from M1 to M9, fed from one bump array on the M9 straps.
 
-Every figure on this page comes from run ``signoff-third`` (commit
-fed1642, ``make signoff THREADS=8`` in a fresh clone), on the final routed
-database after its ECO round, and each table names that run. The run's
-record in ``runs/`` gives the rest of its results.
+The figures on this page come from run ``signoff-fourth``, the release
+run, on the final routed database after its ECO round (``make signoff
+THREADS=8``, commit 3a15676 for the flow stages up to the final database
+and 69902b8 for the ECO round and the power runs). Its sign-off ended
+SIGNOFF PASS at commit 69902b8 and again at commit c3d972c on the same
+database, where the power runs gave the same figures and every own check
+passed. Each table names its run.
 
 Workloads
 ---------
@@ -24,7 +27,7 @@ reset in cycle 25.
    * - Workload
      - Bench run
      - Traffic as the bench drives it
-     - Length, run ``signoff-third``
+     - Length, run ``signoff-fourth``
    * - Full load
      - ``workload``
      - Every input streams at full rate to its own output (0 to 4, 1 to
@@ -56,17 +59,17 @@ The idle and partial runs are the same check started by
 ``make own-power-runs`` with ``-D power_test=idle`` and
 ``-D power_test=partial``, each into its own folder.
 
-.. list-table:: Annotation (run ``signoff-third``)
+.. list-table:: Annotation (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Workload
      - Pins annotated from the simulation
    * - Full load
-     - 100% of 223,825
+     - 100% of 224,685
    * - Idle
-     - 100% of 223,825
+     - 100% of 224,685
    * - Partial load
-     - 100% of 223,825
+     - 100% of 224,685
 
 Two limits of this activity must be kept in mind. Glitches are not
 counted, because the simulation has no cell delays. Power is averaged over
@@ -84,7 +87,7 @@ sequential and combinational groups add up to the standard-cell power and
 each holds its own leakage. The leakage row is the sum of the leakage
 column of sign-off's ``power/instances.tsv`` over the standard cells.
 
-.. list-table:: Power at TT, mW (run ``signoff-third``)
+.. list-table:: Power at TT, mW (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Group
@@ -92,40 +95,40 @@ column of sign-off's ``power/instances.tsv`` over the standard cells.
      - Idle
      - Partial load
    * - Clock network
-     - 9.758
-     - 2.581
-     - 3.511
+     - 9.810
+     - 2.635
+     - 3.564
    * - Sequential
      - 7.276
      - 0.401
-     - 1.331
+     - 1.330
    * - Combinational
-     - 7.167
-     - 0.231
-     - 1.855
+     - 7.162
+     - 0.234
+     - 1.851
    * - Standard cells in all
-     - 24.201
-     - 3.213
-     - 6.697
+     - 24.247
+     - 3.270
+     - 6.745
    * - of which leakage
-     - 0.238
-     - 0.277
-     - 0.271
+     - 0.241
+     - 0.281
+     - 0.275
    * - Macros (estimate)
-     - 38.448
+     - 38.446
      - 37.547
      - 37.638
    * - Total
-     - 62.649
-     - 40.760
-     - 44.336
+     - 62.693
+     - 40.817
+     - 44.383
 
 The specification sets the idle budget on standard-cell power, and the
 partial-load budget is measured the same way. ``make own-power-ratios``
 (``scripts/power_ratios.py``) takes each run's total less its macro power
 and divides by that of full load.
 
-.. list-table:: Power ratios (run ``signoff-third``)
+.. list-table:: Power ratios (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Workload
@@ -134,13 +137,13 @@ and divides by that of full load.
      - Limit
      - Result
    * - Idle
-     - 3.213 mW
-     - 13.28%
+     - 3.270 mW
+     - 13.49%
      - 15%
      - met
    * - Partial load
-     - 6.697 mW
-     - 27.67%
+     - 6.745 mW
+     - 27.82%
      - 40%
      - met
 
@@ -161,7 +164,7 @@ which would count the macros twice, so
 ``make views`` gives sign-off a copy without internal power
 (``scripts/strip_macro_power.tcl``).
 
-.. list-table:: Macro power, mW (run ``signoff-third``)
+.. list-table:: Macro power, mW (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Part
@@ -177,9 +180,9 @@ which would count the macros twice, so
      - 1.547
      - 1.547
    * - Switching of the macro output nets
-     - 0.902
+     - 0.899
      - 0
-     - 0.092
+     - 0.091
 
 The kit's view of ``fakeregfile_128x64`` has a typical corner only, so
 every path through a macro, and the power and IR drop that rest on the
@@ -194,7 +197,7 @@ Macro clocks
 clock rises in more than 2% of the ``clk`` cycles, which leaves out the
 edges that reach it while every gate is open in reset.
 
-.. list-table:: Macro clocks (run ``signoff-third``)
+.. list-table:: Macro clocks (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Workload
@@ -213,6 +216,17 @@ edges that reach it while every gate is open in reset.
 Under partial load the macros of port 4 stay off, because port 4 only
 sends. The buffer of a port is on its input side.
 
+The testbench checks the same property at the macro pins. Its macro model
+counts the rising edges at ``wclk`` and ``rclk`` of every instance, and the
+``idle`` and ``partial`` runs fail on any edge at a macro that must stay
+stopped (all twelve in ``idle``, all but the pair of input port 0 in
+``partial``) and on a pair of input port 0 that is never clocked in
+``partial``. Both runs passed with these counts on the RTL (run
+``bench-mutants``) and on the synthesized and final netlists (run
+``tb-gatesim``), and again in sign-off's ``bench`` and ``gatesim`` checks
+of run ``signoff-fourth``, whereas the power ratio check reads the final
+netlist only.
+
 Gated flops
 -----------
 
@@ -223,7 +237,7 @@ runs on the synthesized and on the final netlist, which give the same
 figure. Macros are not flip-flops and are left out. Each of their 24 clock
 pins has a gate of its own in the SRAM wrapper.
 
-.. list-table:: Gated-flop share (run ``signoff-third``)
+.. list-table:: Gated-flop share (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Flip-flops
@@ -242,7 +256,7 @@ flop could predict, or where the gate's enable would cost the allocator
 loop its margin. The groups below are the check's own list on the final
 netlist of the same run, printed in full with ``--groups 60``.
 
-.. list-table:: Ungated flip-flops (run ``signoff-third``)
+.. list-table:: Ungated flip-flops (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Group
@@ -280,10 +294,11 @@ Static IR drop
 --------------
 
 Sign-off's ``ir`` check solves the static drop of each rail at the
-full-load power (62.6 mW, TT) with the kit's layer resistances, ideal
-supplies at the bump feed points and each instance's power from the
-full-load run. The feed points are those of the centred bump array
-(``flow/bumps_centred.toml``, 135 points for VDD and 108 for VSS).
+full-load power (62.7 mW at TT in run ``signoff-fourth``) with the kit's
+layer resistances, ideal supplies at the bump feed points and each
+instance's power from the full-load run. The feed points are those of the
+centred bump array (``flow/bumps_centred.toml``, 135 points for VDD and 108
+for VSS).
 
 The specification's limit is 3% of 0.7 V (21 mV) at 1.25 times full load.
 Static drop on a resistive grid is linear in current, so the sign-off
@@ -292,7 +307,7 @@ figures below are the full-load drops scaled by 1.25. Sign-off's power
 check has no setting that scales the workload's power, so a direct run at
 1.25 times full load was not made.
 
-.. list-table:: Static drop per rail (run ``signoff-third``)
+.. list-table:: Static drop per rail (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Rail
@@ -301,19 +316,21 @@ check has no setting that scales the workload's power, so a direct run at
      - 1.25 x full load, worst (scaled)
      - Limit at 1.25 x
    * - VDD
-     - 11.62 mV (1.66%)
+     - 11.43 mV (1.63%)
      - 2.58 mV
-     - 14.53 mV (2.08%)
+     - 14.29 mV (2.04%)
      - 21 mV (3%)
    * - VSS
-     - 9.70 mV (1.39%)
+     - 9.74 mV (1.39%)
      - 3.94 mV
-     - 12.12 mV (1.73%)
+     - 12.17 mV (1.74%)
      - 21 mV (3%)
 
 ``make own-ir-drop`` (``scripts/ir_drop.py``) reads both rails from the
 sign-off report and holds each to 2.4% of 0.7 V. It passed in run
-``signoff-third``.
+``signoff-fourth`` with 11.40 mV and 9.74 mV. It reads the drop from the
+text of sign-off's items, which gives three digits (11.4 mV), so its VDD
+figure is below the 11.43 mV in the table.
 
 The worst drop of both rails lies at the north edge, in port 4's
 ``u_sram_high`` read clock gate at (73.9, 162.8) um for VDD and
@@ -342,7 +359,7 @@ solves both offsets. The centred array is the worse one, so the sign-off
 configuration takes its feed points. Sign-off was not run at the shifted
 offset.
 
-.. list-table:: Early drop at both offsets, full load (run ``signoff-third``)
+.. list-table:: Early drop at both offsets, full load (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Array
@@ -364,11 +381,11 @@ offset.
 Current per bump
 ~~~~~~~~~~~~~~~~
 
-Full load draws 62.65 mW / 0.7 V = 89.5 mA on each rail, and 111.9 mA at
-1.25 times full load. The table shares it evenly between a rail's bumps.
+Full load draws 62.69 mW / 0.7 V = 89.6 mA on each rail, and 112.0 mA at
+1.25 times full load (run ``signoff-fourth``). The table shares it evenly between a rail's bumps.
 The share of each bump was not measured.
 
-.. list-table:: Mean current per bump (run ``signoff-third``)
+.. list-table:: Mean current per bump (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Array and rail
@@ -394,7 +411,7 @@ Grid
 ``flow/scripts/pdn.tcl`` builds the grid after the floorplan. Each row is
 a VDD and VSS strap pair of the width given.
 
-.. list-table:: Power grid as built (run ``signoff-third``)
+.. list-table:: Power grid as built (run ``signoff-fourth``)
    :header-rows: 1
 
    * - Layer
@@ -447,13 +464,13 @@ The sizes follow from these choices:
   and to the clock tree on M5 to M7.
 * M8 and M9 carry no signals, so their straps can be wide and dense. The
   first grid had them at about 11 um, which gave 4.14% in the early
-  analysis against 2.4% (run ``ir-early``). At a target of 5.5 um the centred array gave
-  2.19% in this run's early analysis and 1.66% in sign-off. The script
-  snaps the M9 pitch so that the pattern is centred on the north and south
-  macro pairs and repeats a whole number of times out to the west and east
-  pairs (5.464 um), and the M8 pitch alike between the lower and upper west
-  pairs (5.400 um). Every macro pair then has a VDD and a VSS strap over
-  it.
+  analysis against 2.4% (run ``ir-early``). At a target of 5.5 um the
+  centred array gave 2.19% in the early analysis of run ``signoff-fourth``
+  and 1.63% in its sign-off. The script snaps the M9 pitch so that the
+  pattern is centred on the north and south macro pairs and repeats a whole
+  number of times out to the west and east pairs (5.464 um), and the M8
+  pitch alike between the lower and upper west pairs (5.400 um). Every
+  macro pair then has a VDD and a VSS strap over it.
 * M7 carries signals too, so it keeps one strap pair per M9 pitch.
 * The macro grid adds M5 straps at 2.7 um over each macro, which cross
   the macro's M4 supply pins and connect to them. Vias from M6 to M7 and
@@ -466,7 +483,7 @@ are the supply pins of the block's abstract.
 Not measured
 ------------
 
-The following figures were not measured in run ``signoff-third``: the
+The following figures were not measured in run ``signoff-fourth``: the
 power of the full-load measurement window alone, glitch power, the drop at
 the shifted bump offset in sign-off, the drop at 1.25 times full load from
 a direct run, the current through each bump, and a drop map picture.
