@@ -50,4 +50,5 @@ final-fourth,2026-12-20,3a15676,final,0.0141,0.0,-0.0047,0,0,,13371,"OpenRCX par
 eco-fourth-a,2026-12-20,4763a1b,eco,,,,,,,,"failed: DRT-1231 at g_port[4].u_input_port.stage_data[2][332]/SI after 471 hold buffers; see setup-closure.rst"
 eco-fourth-b,2026-12-20,037820b,eco,,,,,,,,"failed: DRT-1231 at g_port[1].u_input_port.stage_data[0][331]/SI with the wires of 22679 neighbour nets cleared"
 eco-fourth,2026-12-20,69902b8,eco,0.0148,0.0,0.0011,0,0,,,"471 hold buffers, every signal net routed again on its guides, 0 violations"
-signoff-fourth,2026-12-20,69902b8,signoff,0.014775,0.0,0.001099,0,0,59331,9934,"SIGNOFF PASS, 27 checks pass; clock slew 34.1 ps at TT, port skew 19.8 ps, insertion mean 283.4 ps; see clock-closure.rst"
+signoff-fourth,2026-12-20,69902b8,signoff,0.014775,0.0,0.001099,0,0,59331,9934,"SIGNOFF PASS, 27 checks pass, again at c3d972c on the same build with every own check passing; clock slew 34.1 ps at TT, port skew 19.8 ps, insertion mean 283.4 ps; see clock-closure.rst"
+release-1.0,2026-12-20,c3d972c,release,0.014775,0.0,0.001099,0,0,59331,9934,"signoff run --release on the signoff-fourth build: SIGNOFF PASS, 28 checks pass, record within 2%; see release-1.0.rst"

@@ -13,70 +13,70 @@ port (`NUM_VC = 3`).
 
 ## Status
 
-The design is not signed off. `make signoff` rebuilds every stage from a
-clean checkout to a routed, filled and streamed GDS, runs the full
-`signoff` in both modes (`func`, `shift`) at every corner, the idle and
-partial power runs and the project's own checks. The latest such run is
-`signoff-third` ([runs/signoff-third.rst](runs/signoff-third.rst)), from a
-fresh clone: SIGNOFF OPEN, with 25 checks passing and two open, the clock
-slew at six ungated registers and the port skew, 0.6 ps over its 30 ps
-goal. Both misses are listed in `signoff/pending` with their figures, and
-below.
+The design is signed off. Release 1.0 is commit c3d972c. Run
+`signoff-fourth` ([runs/release-1.0.rst](runs/release-1.0.rst)) built it
+with `make signoff` in a fresh clone with an empty build folder: every
+stage to a routed, filled and streamed GDS, the hand-off views with their
+read-back, the full `signoff` in both modes (`func`, `shift`) at every
+corner, the idle and partial power runs and the project's own checks. The
+verdict was SIGNOFF PASS with 27 checks passing, every own check passed,
+and `signoff run signoff/xbar.toml --release` on the same build gave
+SIGNOFF PASS with 28 checks passing. The ECO round stopped twice and the
+own checks once during that chain. Each stop was fixed in a commit, and
+`make signoff` went on in the same clone from the first stage whose inputs
+had changed, as the release record lists.
 
 The RTL is frozen at commit 7ebaf66 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 The outline that the first routed run on it fixed is a 166.32 x 166.32 um
-die with a 162 x 162 um core, at 50.3% utilization as the plan defines it
-(51.0% in `signoff-third`).
-A later RTL change needs a reason from a report, a review finding or a
-failing test.
+die with a 162 x 162 um core. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | routed and extracted, both modes: setup +5.5 ps at SS, hold +4.5 ps at FF | `signoff-third` |
-| Throughput per output | 100% | 100% | `signoff-third` (bench `workload`) |
-| Head latency | at most 9 cycles | 6 cycles | `signoff-third` (bench `workload`) |
-| Placed cells | about 48,000 | 51,279 placed (46,208 logic cells at synthesis), 58,907 after the tree, repair and ECO | `signoff-third` |
-| Utilization | 52% | 51.0% | `signoff-third` |
-| Outline | at most 1.2:1 | 166.32 x 166.32 um die, 162 x 162 um core, 1:1 | `signoff-third` |
-| SLVT cells | at most 35% | 5.72% of 58,907 cells (own check) | `signoff-third` |
-| Gated flops | at least 92% | 97.73% (own check) | `signoff-third` |
-| Clock insertion | at most 350 ps | largest 321.4 ps at SS (own check), mean 284 ps (sign-off) | `signoff-third` |
-| Port register skew | within 30 ps of the mean | 30.6 ps (not met) | `signoff-third` |
-| Clock slew | 60 ps at TT (sign-off) | 91.7 ps at 6 of 11,952 pins (not met) | `signoff-third` |
-| DRC, LVS, routing, antennas | clean | pass, 0 router violations | `signoff-third` |
-| RTL comparison, equivalence, gate-level simulation | pass | pass | `signoff-third` |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.66% (11.6 mV) | `signoff-third` |
-| Full-load power | (reference for the ratios) | 62.6 mW, 38.4 mW of it in the macros | `signoff-third` |
-| Idle power | at most 15% of full load | 13.28% of the standard-cell power (3.21 of 24.20 mW), no macro clocked | `signoff-third` |
-| Partial-load power | at most 40% of full load | 27.67% (6.70 mW), only port 0's macros clocked | `signoff-third` |
-| Mutants | 85% and 70% | 27 of 30, 18 of 20 | `signoff-third` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | `signoff-third`, and `make bench-ci` in CI |
+| Clock | 937.5 MHz (1.06666 ns) | routed and extracted, both modes: setup +14.8 ps at SS, hold +1.1 ps at FF | `signoff-fourth` |
+| Throughput per output | 100% | 100% | `signoff-fourth` (bench `workload`) |
+| Head latency | at most 9 cycles | 6 cycles | `signoff-fourth` (bench `workload`) |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | `signoff-fourth` |
+| Utilization | 52% | 51.19% | `signoff-fourth` |
+| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | `signoff-fourth` |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | `signoff-fourth` |
+| Gated flops | at least 92% | 97.73% (own check) | `signoff-fourth` |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | `signoff-fourth` |
+| Port register skew | within 30 ps of the mean | 19.8 ps | `signoff-fourth` |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | `signoff-fourth` |
+| DRC, LVS, routing, antennas | clean | pass, 0 router violations | `signoff-fourth` |
+| RTL comparison, equivalence, gate-level simulation | pass | pass | `signoff-fourth` |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.63% VDD (11.4 mV), 1.39% VSS (9.7 mV) | `signoff-fourth` |
+| Full-load power | (reference for the ratios) | 62.7 mW, 38.4 mW of it in the macros (estimate) | `signoff-fourth` |
+| Idle power | at most 15% of full load | 13.49% of the standard-cell power (3.27 of 24.25 mW), no macro clocked | `signoff-fourth` |
+| Partial-load power | at most 40% of full load | 27.82% (6.75 mW), only port 0's macros clocked | `signoff-fourth` |
+| Mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff-fourth` |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | `signoff-fourth`, and `make bench-ci` in CI |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
-main figures of the last full run, written by `signoff run --record`, and
-the next run's record check compares with it.
+main figures of the release run, written by `signoff run --record`, and the
+next run's record check compares with it.
 
 ## What is open
 
-- Clock slew at TT is 91.7 ps at six clock pins of ungated registers on
-  `clk`, against 60 ps. The tree builder puts the few ungated registers
-  (`rx_valid_q`, `rx_vc_q`, `time_base_q`, `pN_tx_valid`) on leaf nets that
-  span up to 91 um. The same registers set the port skew, 30.6 ps against
-  30 ps. Splitting those leaf nets has not been tried
-  ([runs/cts-lift.rst](runs/cts-lift.rst)).
-- Both misses are rows of `signoff/pending`. No check failed outside them,
-  and every own check ran and passed on the final database: scan shift
-  through all eight chains, the four-state reset check on the RTL, the
-  synthesized and the final netlists, gated flops, SLVT share,
-  utilization and aspect ratio, clock insertion, power ratios and IR drop
-  per rail (1.66% VDD, 1.39% VSS).
-
-The locked limits set the planned size at 96,000 cells, twice the
-specification's 48,000. The table above measures the cell count against
-48,000.
+- Mutant 94 (an input port's region gate enable stuck open) survives. It
+  changes only which flip-flops are clocked, never an output, and the
+  testbench may not look inside the design, which sign-off's bench check
+  enforces ([runs/mutants.rst](runs/mutants.rst)).
+- Hold at FF is met with 1.1 ps to spare, below the 5 ps margin that the
+  ECO round repairs to, because the round routes every signal net again
+  after its repair ([runs/setup-closure.rst](runs/setup-closure.rst)).
+- Paths and power through the macros rest on the kit's typical-only view of
+  `fakeregfile_128x64` and a 3 mW estimate a macro, so they are estimates.
+- The locked limits set the planned size at 96,000 cells, twice the
+  specification's 48,000. The table above measures the cell count against
+  48,000.
+- `lock` is N/A in a fresh clone, which has no locked copy beside it, and
+  `signoff run signoff/xbar.toml --only lock` passes in the working
+  checkout.
 
 The block is flat, so flat timing across a hierarchy of hardened blocks
 does not apply.
@@ -89,7 +89,8 @@ does not apply.
 | [doc/interface.rst](doc/interface.rst) | Ports, flit format, SEC-DED code, allocation order, faults, registers, resets |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | Murphi models of the link protocol and the allocation pipeline |
-| [doc/integration.rst](doc/integration.rst) | Notes for chip integration |
+| [doc/integration.rst](doc/integration.rst) | User guide for chip integration: pins, budgets, clocks, resets, scan, grid, hand-off views |
+| [doc/power.rst](doc/power.rst) | Power of the three workloads, gated flops, static IR drop and the grid |
 | [runs/](runs/) | Table of runs and records of the runs that decided something |
 
 ## Tools
@@ -104,13 +105,14 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench with mutants and coverage, model cross-check, self-tests of the own checks, flow through global placement with its checks, early sign-off, floorplan check and its self-test |
+| `make ci` | The test command, in three lanes side by side: testbench with mutants and coverage and the model cross-check (6 threads); self-tests of the own checks; flow through global placement with its checks, placement, then early sign-off beside the floorplan check and its self-test (`THREADS`) |
 | `make bench` | Testbench on the RTL |
 | `make model` | Murphi models (not in CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make cts`, `make route`, `make final` | Clock tree, global and detailed route, fill and the final database |
 | `make eco` | Timing ECO round on the final database, with sign-off's parasitics once a sign-off run has extracted them |
-| `make gds`, `make handoff-views` | GDS, and the LEF abstract, netlist, SPEF, SDC and one Liberty view a corner |
+| `make gds`, `make handoff-views` | GDS, and the LEF abstract, netlist, SPEF and Liberty view of each corner (SS, TT, FF) and the SDC of each mode, read back with OpenROAD and OpenSTA |
+| `make routed-picture` | The layout picture above, from the final database |
 | `make own-checks` | The project's own checks on the current build; fails when one cannot run |
 | `make signoff` | Every stage from a clean checkout, then the full sign-off run, the idle and partial power runs and the own checks |
 
