@@ -219,10 +219,10 @@ Second review
 Closure findings
 ----------------
 
-These came from the runs between the first placement and the last full
-run. Open findings are being worked. The rows of C13 and C14 left
-``signoff/pending`` with the clock tree adjustment (commit 4763a1b), so a
-full run that still misses either fails sign-off.
+These came from the runs between the first placement and the release run.
+The rows of C13 and C14 left ``signoff/pending`` with the clock tree
+adjustment (commit 4763a1b), and run ``signoff-fourth`` then ended SIGNOFF
+PASS. C20 stays open.
 
 .. list-table::
    :header-rows: 1
