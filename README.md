@@ -35,25 +35,25 @@ report, a review finding or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | routed and extracted, both modes: setup +14.8 ps at SS, hold +1.1 ps at FF | `signoff-fourth` |
-| Throughput per output | 100% | 100% | `signoff-fourth` (bench `workload`) |
-| Head latency | at most 9 cycles | 6 cycles | `signoff-fourth` (bench `workload`) |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | `signoff-fourth` |
-| Utilization | 52% | 51.19% | `signoff-fourth` |
-| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | `signoff-fourth` |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | `signoff-fourth` |
-| Gated flops | at least 92% | 97.73% (own check) | `signoff-fourth` |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | `signoff-fourth` |
-| Port register skew | within 30 ps of the mean | 19.8 ps | `signoff-fourth` |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | `signoff-fourth` |
-| DRC, LVS, routing, antennas | clean | pass, 0 router violations | `signoff-fourth` |
-| RTL comparison, equivalence, gate-level simulation | pass | pass | `signoff-fourth` |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.63% VDD (11.4 mV), 1.39% VSS (9.7 mV) | `signoff-fourth` |
-| Full-load power | (reference for the ratios) | 62.7 mW, 38.4 mW of it in the macros (estimate) | `signoff-fourth` |
-| Idle power | at most 15% of full load | 13.49% of the standard-cell power (3.27 of 24.25 mW), no macro clocked | `signoff-fourth` |
-| Partial-load power | at most 40% of full load | 27.82% (6.75 mW), only port 0's macros clocked | `signoff-fourth` |
-| Mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff-fourth` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | `signoff-fourth`, and `make bench-ci` in CI |
+| Clock | 937.5 MHz (1.06666 ns) | routed and extracted, both modes: setup +14.8 ps at SS, hold +1.1 ps at FF | `signoff-fourth`, c3d972c |
+| Throughput per output | 100% | 100% | `signoff-fourth`, c3d972c (bench `workload`) |
+| Head latency | at most 9 cycles | 6 cycles | `signoff-fourth`, c3d972c (bench `workload`) |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | `signoff-fourth`, c3d972c |
+| Utilization | 52% | 51.19% | `signoff-fourth`, c3d972c |
+| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | `signoff-fourth`, c3d972c |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | `signoff-fourth`, c3d972c |
+| Gated flops | at least 92% | 97.73% (own check) | `signoff-fourth`, c3d972c |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | `signoff-fourth`, c3d972c |
+| Port register skew | within 30 ps of the mean | 19.8 ps | `signoff-fourth`, c3d972c |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | `signoff-fourth`, c3d972c |
+| DRC, LVS, routing, antennas | clean | pass, 0 router violations | `signoff-fourth`, c3d972c |
+| RTL comparison, equivalence, gate-level simulation | pass | pass | `signoff-fourth`, c3d972c |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.63% VDD (11.4 mV), 1.39% VSS (9.7 mV) | `signoff-fourth`, c3d972c |
+| Full-load power | (reference for the ratios) | 62.7 mW, 38.4 mW of it in the macros (estimate) | `signoff-fourth`, c3d972c |
+| Idle power | at most 15% of full load | 13.49% of the standard-cell power (3.27 of 24.25 mW), no macro clocked | `signoff-fourth`, c3d972c |
+| Partial-load power | at most 40% of full load | 27.82% (6.75 mW), only port 0's macros clocked | `signoff-fourth`, c3d972c |
+| Mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff-fourth`, c3d972c |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | `signoff-fourth`, c3d972c, and `make bench-ci` in CI |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
@@ -116,7 +116,7 @@ counts as signed off.
 | `make own-checks` | The project's own checks on the current build; fails when one cannot run |
 | `make signoff` | Every stage from a clean checkout, then the full sign-off run, the idle and partial power runs and the own checks |
 
-`THREADS` (default 8) sets the thread count of every flow stage, and runs
+`THREADS` (default 8) sets the thread count of every flow stage and of `make bench-ci`, and runs
 repeat exactly at a fixed count. `make signoff` took two and a half hours
 at eight threads in run `signoff-third`, about one hour of it in the
 sign-off run, the power runs and the own checks.
