@@ -70,10 +70,17 @@ script, an empty build folder and an empty HOME
    * - Steps in line, CI of commit a4def06
      - 7 passed
      - 1,294
-   * - Lanes
+   * - Lanes, commit a4def06 with the lane script
      - 8 passed
      - 1,008
+   * - Lanes, commit 64a03d1 (release records)
+     - 8 passed
+     - 965
 
 Another OpenROAD run of three threads shared the machine during the timed
 run, and the one-minute load peaked at 12.9. The flow lane sets the total,
 and placement at eight threads gave the same 51,279 cells as before.
+
+The second timed run, from a fresh clone of commit 64a03d1 in the same way,
+had the machine to itself and passed the eight steps in 965 s (bench 235 s,
+flow 826 s, placement 48 s, early 88 s).
