@@ -1,6 +1,6 @@
 # Own checks of the targets that signoff does not measure
 #
-# make own-checks | own-checks-selftest | own-power-runs
+# make own-checks | own-checks-selftest | own-power-runs | own-clock-account | own-hold-census
 #
 # The checks read the flow's outputs as they are and never start a flow stage,
 # so a missing database fails the check that needs it.
@@ -139,6 +139,20 @@ own-ir-drop:
 own-ir-drop-selftest:
 	$(call own_must_fail,own-ir-drop,python3 scripts/ir_drop.py --report $(OWN_CASES)/ir_over_limit.json,^ir_drop: FAIL VDD)
 
+# Clock network power by part, and hold buffers by stage and cause
+# These are reports. The account stops when its parts do not add up to
+# sign-off's clock power of the same run.
+OWN_ACCOUNT := $(OWN_BUILD)/clock_account
+own-clock-account:
+	@mkdir -p $(OWN_ACCOUNT)
+	python3 scripts/clock_power_account.py --odb $(OWN_FINAL_ODB) \
+	  --power $(foreach run,$(OWN_POWER_RUNS),$(run)=$(OWN_POWER)/$(run)) \
+	  --out $(OWN_ACCOUNT)/clock_power.csv --report $(OWN_ACCOUNT)/clock_power.txt
+own-hold-census:
+	@mkdir -p $(OWN_ACCOUNT)
+	python3 scripts/hold_buffers.py --results $(FLOW_RESULTS) --dumps $(OWN_ACCOUNT)/dumps \
+	  --out $(OWN_ACCOUNT)/hold_buffers.txt --csv $(OWN_ACCOUNT)/hold_buffers.csv
+
 # Checks that the current build can feed
 OWN_READY := own-reset-xcheck-rtl
 OWN_READY += $(if $(wildcard $(OWN_SYNTH)),own-reset-xcheck-synth own-gated-flops-synth)
@@ -168,4 +182,4 @@ OWN_SELFTESTS := own-scan-shift-selftest own-reset-xcheck-selftest own-gated-flo
 own-checks-selftest: $(OWN_SELFTESTS)
 	@echo "own-checks-selftest: PASS, every check failed on its bad input"
 
-.PHONY: own-checks own-checks-selftest own-power-runs $(OWN_ALL) $(OWN_SELFTESTS) own-reset-xcheck own-gated-flops
+.PHONY: own-clock-account own-hold-census own-checks own-checks-selftest own-power-runs $(OWN_ALL) $(OWN_SELFTESTS) own-reset-xcheck own-gated-flops

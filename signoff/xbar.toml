@@ -81,6 +81,14 @@ power_test = "workload"
 
 [power]
 workload = "test=$power_test"
+# Measurement window: the workload run's 1,920 cycles of full load, clk cycles 126 to 2045 as the bench
+# prints them ("Measuring throughput over cycles 126 to 2046"), from the rising edge that starts cycle 126
+# to the one that ends cycle 2045. The bench's first rising edge is at half a period and sign-off runs clk
+# at 1.066 ns, so the window is 125.5 x 1.066 ns to 2045.5 x 1.066 ns. The idle and partial runs take the
+# same cycles: both release reset in cycle 25 and count macro edges from cycle 53 on, idle runs to cycle
+# 2558 and the partial stream (1,247 flits from cycle 55, one every other cycle) to cycle 2549.
+from_ns = 133.783
+to_ns = 2180.503
 
 # Floorplan and clock tree targets
 [[goal]]
@@ -100,6 +108,11 @@ max = 0.35
 [[goal]]
 figure = "port_skew_ns"
 max = 0.03
+
+# Clock network power at full load, 25% below release 1.0's 11.094 mW in the same measurement window
+[[goal]]
+figure = "clock_power_mw"
+max = 8.32
 
 # Coverage exceptions
 [[coverage.exclude]]
