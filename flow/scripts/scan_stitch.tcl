@@ -148,8 +148,18 @@ for { set chain 0 } { $chain < 7 } { incr chain } {
     }
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 -[expr {$side eq "up" ? "increasing" : "decreasing"}] $keyed]
+
+    # Keep each clock gate's flops together
+    # A shift path between two gated branches needs hold buffers for their
+    # skew, one inside a branch seldom does. The flops of a gate are taken
+    # in the order above, and the gates in the order of their first flop.
+    set groups [dict create]
     foreach entry $keyed {
-      lappend order [lindex $entry 0]
+      set inst [lindex $entry 0]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    dict for {clock_net insts} $groups {
+      lappend order {*}$insts
     }
   }
   lappend chains $order
@@ -211,13 +221,20 @@ set chains $fixed
 # Connect the chains
 set scan_enable [net_of_port $block scan_en]
 set report [open $reports/scan_chains.txt w]
-puts $report [format "%-6s %-6s %8s %12s  %s" chain clock flops wire_um "last flop"]
+puts $report [format "%-6s %-6s %8s %12s %10s  %s" chain clock flops wire_um crossings "last flop"]
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set order [lindex $chains $chain]
   set previous [net_of_port $block "scan_in\[$chain\]"]
   set wire 0
   set here {}
+  set crossings 0
+  set last_clock ""
   foreach inst $order {
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    if { $last_clock ne "" && $clock_net ne $last_clock } {
+      incr crossings
+    }
+    set last_clock $clock_net
     set shift_in [$inst findITerm SI]
     if { [$shift_in getNet] ne "NULL" } {
       $shift_in disconnect
@@ -250,7 +267,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   }
   $scan_out connect $previous
   set clock [expr {$chain < 7 ? "clk" : "hclk"}]
-  puts $report [format "%-6d %-6s %8d %12.0f  %s" $chain $clock [llength $order] [ord::dbu_to_microns $wire] [[lindex $order end] getName]]
-  puts [format "scan: chain %d (%s) %d flops, %.0f um" $chain $clock [llength $order] [ord::dbu_to_microns $wire]]
+  puts $report [format "%-6d %-6s %8d %12.0f %10d  %s" $chain $clock [llength $order] [ord::dbu_to_microns $wire] $crossings [[lindex $order end] getName]]
+  puts [format "scan: chain %d (%s) %d flops, %.0f um, %d hops between clock nets" $chain $clock [llength $order] [ord::dbu_to_microns $wire] $crossings]
 }
 close $report
