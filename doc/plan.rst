@@ -392,27 +392,51 @@ current per bump and the measured drop.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by ``flow/scripts/cts.tcl`` from SLVT buffers (BUFx4 to
-BUFx12, BUFx12 at the root) without sink clustering, with clock wires
-estimated on M5 and routed on M5 to M7. The 24 macro clock pins are taken
-off their gates while the tree is built and joined again afterwards, and
-those gates are made ICGx5, because a macro clock pin loads its gate with
-25 fF.
+The tree has three levels: a root tree from each clock pin to the clock
+gates, one clock gate for each register bank, and one level of leaf
+buffers below each gate. It is built in two steps of the flow.
+``flow/scripts/cts_tree.tcl`` builds the root tree with OpenROAD's tree
+builder from SLVT buffers (BUFx4 to BUFx12, BUFx12 at the root), with
+clock wires estimated on M5 and routed on M5 to M7, and without dummy
+loads. The 24 macro clock pins are taken off their gates while the tree is
+built and joined again afterwards, and those gates are made ICGx5, because
+a macro clock pin loads its gate with 25 fF. ``flow/scripts/cts.tcl`` then
+replaces each gated branch that the tree builder made
+(``flow/scripts/clock_branches.tcl``), adjusts the tree as built
+(``flow/scripts/clock_adjust.tcl``) and repairs timing.
 
-There is one gating level. Every gated flip-flop and every macro clock pin
-is one clock gate away from the clock root, with 7 to 10 buffers from the
-``clk`` pin and 4 or 5 from the ``hclk`` pin (counted on the final netlist
-of run ``signoff-third``, before the clock tree adjustment. The netlist of
-run ``signoff-fourth`` was not counted). The tree builder puts the ungated
-registers on a branch of their own (``clk_regs``).
+The tree builder gives every clock gate an H-tree of its own, down to
+leaves of 5 to 16 registers, all from BUFx12. In release 1.0 that took
+2,086 BUFx12 and 941 dummy loads for about 12,000 sinks, and the clock
+network took 11.09 of 28.13 mW of standard-cell power at full load. Each
+gated branch is now rebuilt from the sinks that the database gives for the
+gate:
 
-.. list-table:: Clock gates and their sinks (final netlist of run ``signoff-fourth``)
+1. The buffers below the gate are removed.
+2. The gate's registers are split into groups of at most 24. Each cut runs
+   across the longer side of the group's box, and the two halves get
+   registers in proportion to the number of groups that each will hold.
+3. Each group gets one leaf buffer at its centre, fed from the gate.
+4. Each leaf buffer takes the smallest size from BUFx2 to BUFx12 whose
+   worst slew at its registers is within 40 ps at SS, and each gate the
+   smallest of ICGx2 to ICGx5 whose worst slew at its leaf buffers is
+   within that limit.
+
+Every gated register is then two cells below the root tree (its gate and
+its leaf buffer), until the adjustments below add a buffer ahead of a few
+gates. A group of 24 registers of one gate spans a few rows, so the leaf
+nets stay short. The macro clock gates are not rebuilt, since they drive
+the macro pins directly, and they keep their ICGx5. The ungated registers keep the
+branch that the tree builder gives them (``clk_regs``), balanced against
+the gates by a chain of delay buffers.
+
+.. list-table:: Clock gates and their sinks
    :header-rows: 1
 
    * - Gate
      - Gates
      - Sinks
-   * - Leaf gates from synthesis (ICGx2, SLVT)
+   * - Leaf gates from synthesis (ICGx2 to ICGx4, SLVT)
      - 272
      - 9,493 ``clk`` and 94 ``hclk`` flip-flops
    * - Input port region gates
@@ -428,29 +452,36 @@ registers on a branch of their own (``clk_regs``).
      -
      - 257 ``clk`` and 14 ``hclk`` flip-flops
 
-.. list-table:: Insertion budget at SS
+The insertion budget below is taken from the clock tree stage on the
+placement estimate at SS, after the adjustments and before hold repair.
+In release 1.0 the routed and extracted tree came out below its estimate
+(mean 283.4 against 303.4 ps, largest 321.6 against 325.8 ps), so the
+estimate is the figure to hold against the specification's 350 ps. The
+largest gate clock pin, 309 ps, belongs to one gate whose registers arrive
+at 338 ps.
+
+.. list-table:: Insertion budget at SS, ``clk`` registers
    :header-rows: 1
 
    * - Segment
-     - ps
-   * - Trunk from the south pin to the port regions
-     - 100
-   * - Distribution
-     - 135
-   * - Leaf gate
-     - 45
-   * - Leaf buffers
-     - 40
-   * - Total, of the specification's 350
-     - 320
+     - Mean, ps
+     - Largest, ps
+   * - Root tree, clock pin to gate clock pins
+     - 235
+     - 309
+   * - Clock gate
+     - 27
+     -
+   * - Leaf buffer with its net
+     - 34
+     -
+   * - Register clock pins
+     - 302
+     - 338
 
-Clock buffers and gates are SLVT. Port registers must be clocked within
-30 ps of the mean arrival.
-
-The tree builder balances the few ungated registers on ``clk`` against the
-gated leaves with a chain of delay buffers and spreads them over a branch
-whose leaves reach the die edges. ``flow/scripts/clock_adjust.tcl`` then
-adjusts the tree as built, in this order:
+Port registers must be clocked within 30 ps of the mean arrival of their
+clock's registers. ``flow/scripts/clock_adjust.tcl`` then adjusts the tree,
+in this order:
 
 1. A delay buffer of the chain ahead of the ungated branch is removed
    while the branch's estimated mean stays within 25 ps before the register
@@ -466,40 +497,17 @@ adjusts the tree as built, in this order:
    further up its own chain, within 25 um, the one that brings it nearest
    the mean. No register leaves its clock gate.
 
-.. list-table:: Clock tree as built (run ``signoff-fourth``)
-   :header-rows: 1
+In idle, the root tree, the clock pins of the gates and the ungated branch
+toggle in every cycle, and a gated branch toggles only in the cycles in
+which its gate is open.
 
-   * - Figure
-     - Value
-     - Source
-   * - Delay buffers removed, leaf buffers added, gates delayed
-     - 1, 13, 2
-     - Clock tree stage
-   * - Largest arrival, SS, placement parasitics
-     - 325.8 ps
-     - Clock tree stage
-   * - ``clk`` port registers from the mean, placement parasitics
-     - 21.9 ps
-     - Clock tree stage
-   * - Largest clock slew at a sink, SS, placement parasitics
-     - 47.1 ps (a macro ``rclk``)
-     - Clock tree stage
-   * - Mean arrival at the ``clk`` registers, SS
-     - 283.4 ps
-     - Sign-off
-   * - Largest arrival at a clock sink, SS
-     - 321.6 ps over 11,976 sinks of both clocks
-     - Own clock insertion check
-   * - ``clk`` port registers from the mean, SS
-     - 19.8 ps (goal 30 ps)
-     - Sign-off
-   * - Clock slew at TT
-     - 34.1 ps, 0 of 11,952 pins over (limit 60 ps)
-     - Sign-off
-
-The record of the clock closure in ``runs/`` gives the attempts and the
-figures before and after. With the adjusted tree both clock misses of the
-run before are closed.
+Hold repair follows the tree. The ``hclk`` flops form a chain of their
+own. The ``clk`` chains are stitched so that the flops of one clock gate
+follow each other (``flow/scripts/scan_stitch.tcl``),
+because a shift path between two gated branches needs hold buffers for
+their skew and one inside a branch seldom does. In release 1.0, 70% of the
+11,944 shift hops crossed from one gate's flops to another's, and 3,000 of
+the 4,243 hold buffers sat on shift paths between different gates.
 
 Sizing parameter
 ----------------

@@ -34,7 +34,8 @@ endef
 ECO_SPEF_FRESH := $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a $(SIGNOFF_OUT)/parasitics/SS.spef -nt $(BACKEND_RESULTS)/6_final.odb && echo yes)
 ECO_SPEF_FILES := $(if $(ECO_SPEF_FRESH),$(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef)
 
-$(eval $(call backend_stamp,cts,$(BACKEND_RESULTS)/4_place.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_adjust.tcl))
+$(eval $(call backend_stamp,cts_tree,$(BACKEND_RESULTS)/4_place.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts_tree.tcl))
+$(eval $(call backend_stamp,cts,$(BACKEND_RESULTS)/5_cts_tree.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_branches.tcl $(BACKEND_SCRIPTS)/clock_adjust.tcl))
 $(eval $(call backend_stamp,grt,$(BACKEND_RESULTS)/5_cts.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/grt.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_RESULTS)/5_grt.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/drt.tcl))
 $(eval $(call backend_stamp,final,$(BACKEND_RESULTS)/5_route.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/finish.tcl))
@@ -49,6 +50,7 @@ $(BACKEND_RESULTS)/$(1): $(BACKEND_STAMPS)/$(2).sha
 	$$(BACKEND_RUN) -log $(BACKEND_LOGS)/$(4).log $(BACKEND_SCRIPTS)/$(3)
 endef
 
+$(eval $(call backend_stage,5_cts_tree.odb,cts_tree,cts_tree.tcl,5_cts_tree))
 $(eval $(call backend_stage,5_cts.odb,cts,cts.tcl,5_cts))
 $(eval $(call backend_stage,5_grt.odb,grt,grt.tcl,5_grt))
 $(eval $(call backend_stage,5_route.odb,route,drt.tcl,5_route))
