@@ -139,6 +139,17 @@ own-ir-drop:
 own-ir-drop-selftest:
 	$(call own_must_fail,own-ir-drop,python3 scripts/ir_drop.py --report $(OWN_CASES)/ir_over_limit.json,^ir_drop: FAIL VDD)
 
+# Hold buffers of the final netlist
+# Release 1.0 placed 4,085 (3,205 at the clock tree, 409 at global route,
+# 471 in the ECO round), and the aim is at most half of that.
+OWN_HOLD_LIMIT := 2042
+own-hold-buffers:
+	$(call own_netlist,$(OWN_FINAL_ODB),$(OWN_BUILD)/layout/xbar.v)
+	python3 scripts/hold_count.py --netlist $(OWN_BUILD)/layout/xbar.v --limit $(OWN_HOLD_LIMIT)
+
+own-hold-buffers-selftest:
+	$(call own_must_fail,own-hold-buffers,python3 scripts/hold_count.py --netlist $(OWN_CASES)/hold_over.v --limit 2,^hold_count: FAIL 3 hold buffers)
+
 # Clock network power by part, and hold buffers by stage and cause
 # These are reports. The account stops when its parts do not add up to
 # sign-off's clock power of the same run.
@@ -158,10 +169,11 @@ OWN_READY := own-reset-xcheck-rtl
 OWN_READY += $(if $(wildcard $(OWN_SYNTH)),own-reset-xcheck-synth own-gated-flops-synth)
 OWN_READY += $(if $(wildcard $(OWN_PLACED_ODB)),own-scan-shift own-reset-xcheck-layout own-gated-flops-layout own-slvt-share own-utilization)
 OWN_READY += $(if $(wildcard $(OWN_CLOCK_ODB)),own-clock-insertion)
+OWN_READY += $(if $(wildcard $(OWN_FINAL_ODB)),own-hold-buffers)
 OWN_READY += $(if $(wildcard $(addsuffix /report.json,$(addprefix $(OWN_POWER)/,$(OWN_POWER_RUNS)))),own-power-ratios)
 OWN_READY += $(if $(wildcard $(OWN_SIGNOFF_REPORT)),own-ir-drop)
 OWN_ALL := own-reset-xcheck-rtl own-reset-xcheck-synth own-gated-flops-synth own-scan-shift own-reset-xcheck-layout \
-  own-gated-flops-layout own-slvt-share own-utilization own-clock-insertion own-power-ratios own-ir-drop
+  own-gated-flops-layout own-slvt-share own-utilization own-clock-insertion own-hold-buffers own-power-ratios own-ir-drop
 
 OWN_SKIPPED = $(or $(strip $(filter-out $(OWN_READY),$(OWN_ALL))),none)
 
@@ -177,9 +189,9 @@ own-checks:
 	echo "own-checks: PASS, every check ran and passed"
 
 OWN_SELFTESTS := own-scan-shift-selftest own-reset-xcheck-selftest own-gated-flops-selftest own-slvt-share-selftest \
-  own-clock-insertion-selftest own-utilization-selftest own-power-ratios-selftest own-ir-drop-selftest
+  own-clock-insertion-selftest own-hold-buffers-selftest own-utilization-selftest own-power-ratios-selftest own-ir-drop-selftest
 
 own-checks-selftest: $(OWN_SELFTESTS)
 	@echo "own-checks-selftest: PASS, every check failed on its bad input"
 
-.PHONY: own-clock-account own-hold-census own-checks own-checks-selftest own-power-runs $(OWN_ALL) $(OWN_SELFTESTS) own-reset-xcheck own-gated-flops
+.PHONY: own-clock-account own-hold-census own-checks own-checks-selftest own-power-runs $(OWN_ALL) $(OWN_SELFTESTS) own-hold-buffers own-reset-xcheck own-gated-flops
