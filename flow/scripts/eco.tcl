@@ -86,13 +86,29 @@ read_sdc $::env(FLOW_SDC)
 repair_timing -hold -hold_margin 5
 
 # Release the resized cells, legalize, and release the rest
+# New cells are legalized one site clear of their neighbours, so that no
+# routed cell gets a new cell against its pins. The padding is taken off
+# again before fill.
 dict for {name master} $held {
   set inst [$block findInst $name]
   if { $inst ne "NULL" && [[$inst getMaster] getName] ne $master } {
     $inst setPlacementStatus PLACED
   }
 }
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $held [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    lappend added [sta::find_instance [$inst getName]]
+  }
+}
+puts "eco: [llength $added] new cells"
+if { [llength $added] > 0 } {
+  set_placement_padding -instances $added -left 1 -right 1
+}
 detailed_placement
+if { [llength $added] > 0 } {
+  set_placement_padding -instances $added -left 0 -right 0
+}
 dict for {name master} $held {
   set inst [$block findInst $name]
   if { $inst ne "NULL" } {
@@ -115,44 +131,28 @@ dict for {name pins} $after {
     }
   }
 }
-puts "eco: $changed nets changed, wires of $cleared of them cleared"
-
-# Clear the wires of every other signal net
-# The ECO route stopped twice with DRT-1231 (a pin without access point),
-# at scan inputs that new hold buffers drive, also with the wires of every
-# cell within 1 um of a new or moved cell cleared. Every signal net is
-# routed again on its guides, so that each pin's access is found anew.
-# Clock nets keep their wires.
-set cleared_all 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
-    continue
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared_all
-  }
-}
-puts "eco: wires of $cleared_all more signal nets cleared"
+puts "eco: $changed nets changed, wires of $cleared of them cleared, $changed nets to route"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # Route the changed nets and fill again
-# A route stopped by DRT-1231 clears every wire of the stopped cell and
-# runs again, three times at most. The error names only its code, so the
-# pin is read from the log.
-set log_path [string map {/results/ /logs/} $results]/6_eco.log
+# Only the nets whose pins changed or moved are routed. The router can
+# still stop with DRT-1231 (a pin without access point) at a scan input
+# beside the new cells, on a net the round did not touch. The first such
+# stop clears the wires of every other signal net and routes them all
+# again, as each round of release 1.0 did, and a later stop clears the
+# stopped cell's nets only, three times at most. The pin is read from the
+# router's own output, which the log file can lag behind.
+set routed $changed
+set rerouted_all 0
 for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 } message] } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
     break
   }
   set pin_name ""
-  if { [file exists $log_path] } {
-    set log [open $log_path]
-    foreach line [split [read $log] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $log
-  }
+  regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
   if { $attempt > 3 || $pin_name eq "" } {
     error $message
   }
@@ -160,14 +160,34 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $inst eq "NULL" } {
     error $message
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  set cleared_now 0
+  if { !$rerouted_all } {
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL" } {
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
+      incr cleared_now
     }
+    set rerouted_all 1
+    puts "eco: fallback used, route attempt $attempt stopped with DRT-1231 at $pin_name, wires of $cleared_now more signal nets cleared"
+  } else {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+        continue
+      }
+      if { [$net getSigType] eq "CLOCK" && "[$inst getName]/[[$iterm getMTerm] getName]" ne $pin_name } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared_now
+    }
+    puts "eco: fallback used, route attempt $attempt stopped with DRT-1231 at $pin_name, wires of $cleared_now nets of its cell cleared"
   }
-  puts "eco: route attempt $attempt stopped at $pin_name, wires of its cell cleared"
+  incr routed $cleared_now
 }
+puts "eco: $routed nets routed in $attempt attempts"
 set antennas [repair_antenna_rounds eco $reports/6_eco_drc.rpt $reports/6_eco_antennas.log]
 if { $antennas > 0 } {
   error "eco: $antennas nets break antenna rules"
