@@ -123,6 +123,15 @@ READBACK_VIEWS ?= $(BACKEND_VIEWS)
 handoff-readback: $(VIEW_FILES)
 	PLATFORM_DIR=$(BACKEND_PLATFORM) scripts/check_views.sh $(READBACK_VIEWS) $(BACKEND_BUILD)/readback
 
+# Worst setup and hold paths of the sign-off run
+# FINAL_PATHS_SIGNOFF can point at another run's sign-off folder, and
+# FINAL_PATHS_RUN names the run in the header.
+FINAL_PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+FINAL_PATHS_RUN ?= signoff
+.PHONY: final-paths
+final-paths:
+	python3 scripts/final_paths.py --signoff $(FINAL_PATHS_SIGNOFF) --run $(FINAL_PATHS_RUN) --out runs/final-paths.txt
+
 .PHONY: cts route final eco gds handoff-views routed-picture signoff
 cts: $(BACKEND_RESULTS)/5_cts.odb
 route: $(BACKEND_RESULTS)/5_route.odb
