@@ -40,7 +40,10 @@ read_sdc $::env(FLOW_SDC)
 set worst_setup [expr {min($func_setup_slow, $func_setup_fast, $shift_setup_slow, $shift_setup_fast)}]
 set worst_hold [expr {min($func_hold_slow, $func_hold_fast, $shift_hold_slow, $shift_hold_fast)}]
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
-if { $worst_setup >= 0 && $worst_hold >= 0 } {
+# Repair whenever hold is under the round's margin of 5 ps, not only when it
+# fails, because sign-off's extraction reads hold up to a few ps apart from
+# the flow's.
+if { $worst_setup >= 0 && $worst_hold >= 5.0 } {
   puts "eco: nothing to repair"
   exit
 }
