@@ -467,3 +467,102 @@ PASS. C20 stays open.
      - Sign-off ``routing``, ``drc`` and ``slack`` passed (run
        ``signoff-fourth``), with +14.8 ps of setup at SS and +1.1 ps of
        hold at FF. The hold margin stays thin
+
+Clock tree review
+-----------------
+
+Release 1.1 rebuilt the gated branches of the clock tree. The new clock
+tree section of the plan was reviewed against the requirements alone, with
+the cases of insertion at SS, port register skew, hold at FF and the idle
+tree worked through it. The section was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - Serious
+     - The section added 20 ps for routing to the largest estimated arrival,
+       338 ps, which gives 358 ps against the specification's 350 ps
+     - The allowance was wrong, and the section now gives the routed
+       figures. In release 1.0 the routed tree came out below its estimate
+       (largest 321.6 against 325.8 ps), and in the trial chain of release
+       1.1 above it (342.9 against 338.9 ps), 7 ps within the cap. No
+       margin was added to the tree, so the margin stays thin
+     - Sign-off's ``clock_latency_ns`` goal and the own clock insertion
+       check on the routed database (runs ``timing-fifth-trial`` and
+       ``insertion-fifth-trial``)
+   * - K2
+     - Minor
+     - A gate clock pin at 309 ps plus the mean gate and leaf delays
+       (27 and 34 ps) gives 370 ps, and no step moves a register gate
+     - None needed. That pin belongs to one gate whose registers arrive at
+       338 ps, because its leaf delay is short. The section now names the
+       arrival of its registers
+     - Clock tree stage report, largest arrival 338.9 ps (run
+       ``cts-fifth-trial``)
+   * - K3
+     - Minor
+     - The 30 ps port window is taken from the register mean, not from an
+       absolute arrival, and the specification states no port skew figure
+     - None. Sign-off measures port skew from the mean arrival of the
+       clock's registers, and the 30 ps goal in ``signoff/xbar.toml`` is
+       set on that figure. The absolute cap is held by K1
+     - Sign-off ``port_skew_ns`` goal (run ``timing-fifth-trial``)
+   * - K4
+     - Minor
+     - The ungated chain is trimmed before far sinks get their buffers, so
+       those groups land later than the trim assumed, and the trim only
+       removes buffers
+     - None. The far-sink buffer is fed from the leaf buffer's input net,
+       beside the leaf buffer, so its group keeps the leaf's arrival
+     - Clock tree stage report, ungated mean against register mean (run
+       ``cts-fifth-trial``)
+   * - K5
+     - Minor
+     - A macro pin is one leaf delay (34 ps) earlier than a register, and
+       the gate sizing rule could shrink a macro gate to ICGx2
+     - Macro gates are not rebuilt or sized (``register_gates`` takes only
+       gates that reach registers), and the section says so. The early
+       macro clock is as in release 1.0
+     - Clock slew and slack items of sign-off (run ``timing-fifth-trial``)
+   * - K6
+     - Minor
+     - A register moved to a leaf buffer's input by the lift, or a gate
+       delayed by a BUFx4, clocks apart from its neighbours, so shift hops
+       next to it need hold buffers again
+     - None. Hold repair runs after the adjustments, at both corners and in
+       both modes, and the hold buffers are counted
+     - Hold buffer census (run ``hold-census-fifth-trial``), sign-off
+       ``slack`` hold items at FF (run ``timing-fifth-trial``)
+   * - K7
+     - Minor
+     - The section did not say how ``hclk`` flops are stitched
+     - The section now says that they form a chain of their own
+     - Own scan shift check (release chain)
+   * - K8
+     - Minor
+     - The section gave no idle estimate, and a lower full-load figure
+       lowers the idle budget
+     - The idle and partial runs are measured on the new tree with the
+       same window as full load
+     - Own power ratio check on the trial database (run
+       ``power-fifth-trial``)
+   * - K9
+     - Minor
+     - Leaf buffers and gates are sized to 40 ps at SS with no margin, on
+       the placement estimate
+     - None. The specification's limit is 60 ps at TT, and sign-off reads
+       the routed slew
+     - Sign-off ``clocks`` slew items (run ``timing-fifth-trial``)
+   * - K10
+     - Minor
+     - The section said every gated register is exactly two cells below the
+       root, while the adjustments add or skip a cell
+     - The text now says so
+     - This document

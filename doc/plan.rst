@@ -454,11 +454,12 @@ the gates by a chain of delay buffers.
 
 The insertion budget below is taken from the clock tree stage on the
 placement estimate at SS, after the adjustments and before hold repair.
-In release 1.0 the routed and extracted tree came out below its estimate
-(mean 283.4 against 303.4 ps, largest 321.6 against 325.8 ps), so the
-estimate is the figure to hold against the specification's 350 ps. The
-largest gate clock pin, 309 ps, belongs to one gate whose registers arrive
-at 338 ps.
+Routing moves it either way. In release 1.0 the routed and extracted tree
+came out below its estimate (largest 321.6 against 325.8 ps), and in the
+trial chain of release 1.1 above it (largest 342.9 against 338.9 ps, run
+``timing-fifth-trial``), which leaves 7 ps to the specification's 350 ps.
+The largest gate clock pin, 309 ps, belongs to one gate whose registers
+arrive at 338 ps.
 
 .. list-table:: Insertion budget at SS, ``clk`` registers
    :header-rows: 1

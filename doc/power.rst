@@ -4,22 +4,28 @@ Power and IR drop
 The switch stops the clock of every register bank that has no work. Each
 flip-flop bank sits behind one integrated clock gate, and the SRAM wrapper
 gates the read and write clock of each ``fakeregfile_128x64`` by its
-enable, so no macro is clocked while its port is idle. The power grid is a
-mesh from M1 to M9, fed from one bump array on the M9 straps.
+enable, so no macro is clocked while its port is idle. Below each gate, one
+level of leaf buffers drives the registers (the clock tree section of the
+plan). The power grid is a mesh from M1 to M9, fed from one bump array on
+the M9 straps.
 
-The figures on this page come from run ``signoff-fourth``, the release
-run, on the final routed database after its ECO round (``make signoff
-THREADS=8``, commit 3a15676 for the flow stages up to the final database
-and 69902b8 for the ECO round and the power runs). Its sign-off ended
-SIGNOFF PASS at commit 69902b8 and again at commit c3d972c on the same
-database, where the power runs gave the same figures and every own check
-passed. Each table names its run.
+Two databases are compared on this page. Release 1.0 is the final database
+of run ``signoff-fourth`` (commit c3d972c), measured again with the
+full-load window in run ``power-window-1.0``. Release 1.1 is the database
+of the trial chain with the rebuilt gated branches (runs
+``cts-fifth-trial`` to ``eco-fifth-trial``, measured in run
+``power-fifth-trial``). Sections that give only one run say so.
 
 Workloads
 ---------
 
 The testbench defines the three workloads. Each run releases the core
-reset in cycle 25.
+reset in cycle 25. Power is measured over the 1,920 ``clk`` cycles 126 to
+2045 of each run, from 133.783 to 2,180.503 ns at sign-off's 1.066 ns
+(``power.from_ns`` and ``power.to_ns`` in ``signoff/xbar.toml``). These are
+the cycles over which the ``workload`` run measures throughput, and in them
+every port forwards a flit each cycle, so each SRAM is written and read in
+each cycle.
 
 .. list-table:: Workloads of the power runs
    :header-rows: 1
@@ -27,130 +33,196 @@ reset in cycle 25.
    * - Workload
      - Bench run
      - Traffic as the bench drives it
-     - Length, run ``signoff-fourth``
+     - Run length
    * - Full load
      - ``workload``
      - Every input streams at full rate to its own output (0 to 4, 1 to
        3, 2 to 5, 3 to 0, 4 to 1, 5 to 2), one-flit packets mixed with
-       long ones. In the 1,920-cycle measurement window every port forwards
-       a flit each cycle, so each SRAM pair is written and read each cycle.
-       The run ends with 13 AHB reads of the counters and fault status
-     - 2,522 ``clk`` cycles (2,689.5 ns)
+       long ones. The run ends with 13 AHB reads of the counters and fault
+       status, after the window
+     - 2,522 ``clk`` cycles
    * - Idle
      - ``idle``
      - No flits, no AHB transfer, ``time_base`` advancing every cycle
-     - 2,557 ``clk`` cycles (2,726.8 ns)
+     - 2,557 ``clk`` cycles
    * - Partial load
      - ``partial``
      - Input 0 to output 4 on VC 0 (ASIL-D) at half rate, a flit every
-       other cycle, 1,247 flits in all. Every other port is idle
-     - 2,567 ``clk`` cycles (2,737.5 ns)
+       other cycle from cycle 55, 1,247 flits in all. Every other port is
+       idle
+     - 2,567 ``clk`` cycles
 
 Activity
 ~~~~~~~~
 
 Sign-off's ``power`` check simulates the named bench run on the final
 netlist (Verilator, without cell delays) with ``clk`` at 1.066 ns and
-``hclk`` at 3.75 ns, counts the toggles of every pin, and computes power
-with OpenSTA at the typical corner (TT) in mode ``func`` with parasitics
-extracted from the final layout. Clock pins are annotated too, so stopped
-clocks count. The full-load figures are those of the full sign-off run.
-The idle and partial runs are the same check started by
-``make own-power-runs`` with ``-D power_test=idle`` and
-``-D power_test=partial``, each into its own folder.
-
-.. list-table:: Annotation (run ``signoff-fourth``)
-   :header-rows: 1
-
-   * - Workload
-     - Pins annotated from the simulation
-   * - Full load
-     - 100% of 224,685
-   * - Idle
-     - 100% of 224,685
-   * - Partial load
-     - 100% of 224,685
-
-Two limits of this activity must be kept in mind. Glitches are not
-counted, because the simulation has no cell delays. Power is averaged over
-the whole run, reset, run-in and drain included, because the sign-off
-configuration sets no power window. In the full-load run the busiest macro
-clock ran in 84.2% of the ``clk`` cycles, so the full-load figure is below
-that of a switch in which every port forwards every cycle for good. The
-power of the measurement window alone was not measured.
+``hclk`` at 3.75 ns, counts the toggles of every pin within the window, and
+computes power with OpenSTA at the typical corner (TT) in mode ``func``
+with parasitics extracted from the final layout. Clock pins are annotated
+too, so stopped clocks count, and every pin of the design is annotated.
+The idle and partial runs are the same check started by ``make
+own-power-runs`` with ``-D power_test=idle`` and ``-D power_test=partial``,
+each into its own folder. Glitches are not counted, because the simulation
+has no cell delays.
 
 Results
 -------
 
 Standard-cell power is split into sign-off's groups. The clock network,
 sequential and combinational groups add up to the standard-cell power and
-each holds its own leakage. The leakage row is the sum of the leakage
-column of sign-off's ``power/instances.tsv`` over the standard cells.
+each holds its own leakage.
 
-.. list-table:: Power at TT, mW (run ``signoff-fourth``)
+.. list-table:: Power at TT over the window, mW
    :header-rows: 1
 
    * - Group
-     - Full load
-     - Idle
-     - Partial load
+     - Full load, 1.0
+     - Full load, 1.1
+     - Idle, 1.0
+     - Idle, 1.1
+     - Partial, 1.0
+     - Partial, 1.1
    * - Clock network
-     - 9.810
-     - 2.635
-     - 3.564
+     - 11.094
+     - 5.249
+     - 2.535
+     - 2.300
+     - 3.491
+     - 2.632
    * - Sequential
-     - 7.276
-     - 0.401
-     - 1.330
+     - 8.528
+     - 8.572
+     - 0.354
+     - 0.354
+     - 1.311
+     - 1.316
    * - Combinational
-     - 7.162
-     - 0.234
-     - 1.851
+     - 8.504
+     - 8.569
+     - 0.233
+     - 0.233
+     - 1.899
+     - 1.901
    * - Standard cells in all
-     - 24.247
-     - 3.270
-     - 6.745
-   * - of which leakage
-     - 0.241
-     - 0.281
-     - 0.275
+     - 28.126
+     - 22.389
+     - 3.122
+     - 2.887
+     - 6.701
+     - 5.850
    * - Macros (estimate)
-     - 38.446
+     - 38.620
+     - 38.634
      - 37.547
-     - 37.638
+     - 37.547
+     - 37.641
+     - 37.642
    * - Total
-     - 62.693
-     - 40.817
-     - 44.383
+     - 66.746
+     - 61.023
+     - 40.669
+     - 40.434
+     - 44.342
+     - 43.492
 
 The specification sets the idle budget on standard-cell power, and the
 partial-load budget is measured the same way. ``make own-power-ratios``
 (``scripts/power_ratios.py``) takes each run's total less its macro power
-and divides by that of full load.
+and divides by that of full load. The rebuilt tree saves more at full load
+than idle, so both ratios rose, and both stay within their limits.
 
-.. list-table:: Power ratios (run ``signoff-fourth``)
+.. list-table:: Power ratios
    :header-rows: 1
 
    * - Workload
-     - Standard-cell power
-     - Ratio to full load
+     - 1.0
+     - 1.1
      - Limit
-     - Result
    * - Idle
-     - 3.270 mW
-     - 13.49%
+     - 11.10%
+     - 12.90%
      - 15%
-     - met
    * - Partial load
-     - 6.745 mW
-     - 27.82%
+     - 23.82%
+     - 26.13%
      - 40%
-     - met
 
-Taken on total power, with the fixed macro estimate in both numerator and
-denominator, the ratios would be 65.1% (idle) and 70.8% (partial). The
-estimate does not follow activity, so these two figures say little about
-the design.
+Clock network
+~~~~~~~~~~~~~
+
+``make own-clock-account`` (``scripts/clock_power_account.py``) traces the
+clock network from the clock pins in the final database and adds up
+sign-off's power of each instance by part. The parts add up to sign-off's
+``clock_power_mw``, and the script stops when they differ by more than
+0.5%. Delay buffers and dummy loads are counted in the part where they
+hang.
+
+.. list-table:: Clock network power by part, mW at TT
+   :header-rows: 1
+
+   * - Part
+     - Cells, 1.0
+     - Cells, 1.1
+     - Full load, 1.0
+     - Full load, 1.1
+     - Idle, 1.0
+     - Idle, 1.1
+   * - Root tree to the gates
+     - 112
+     - 104
+     - 1.333
+     - 1.289
+     - 1.333
+     - 1.289
+   * - Register-bank clock gates
+     - 281
+     - 281
+     - 0.361
+     - 0.523
+     - 0.200
+     - 0.194
+   * - Gated branches
+     - 3,059
+     - 679
+     - 8.241
+     - 2.323
+     - 0.163
+     - 0.023
+   * - Ungated branch
+     - 86
+     - 73
+     - 0.795
+     - 0.753
+     - 0.795
+     - 0.753
+   * - Macro clock gates
+     - 24
+     - 24
+     - 0.337
+     - 0.337
+     - 0.017
+     - 0.017
+   * - ``hclk`` network
+     - 34
+     - 17
+     - 0.028
+     - 0.025
+     - 0.028
+     - 0.025
+   * - Sum, equal to ``clock_power_mw``
+     - 3,596
+     - 1,178
+     - 11.094
+     - 5.249
+     - 2.535
+     - 2.300
+
+The gated branches of release 1.0 held 1,956 BUFx12 tree buffers and 1,103
+dummy loads. Those of release 1.1 hold 679 leaf buffers, most of them
+BUFx6f, and no dummy load. The gates' power rose because each now drives
+its leaf buffers' wires directly. In idle, the root tree and the ungated
+branch are most of what is left, and neither was changed.
 
 Macro power
 ~~~~~~~~~~~

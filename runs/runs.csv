@@ -52,3 +52,25 @@ eco-fourth-b,2026-12-20,037820b,eco,,,,,,,,"failed: DRT-1231 at g_port[1].u_inpu
 eco-fourth,2026-12-20,69902b8,eco,0.0148,0.0,0.0011,0,0,,,"471 hold buffers, every signal net routed again on its guides, 0 violations"
 signoff-fourth,2026-12-20,69902b8,signoff,0.014775,0.0,0.001099,0,0,59331,9934,"SIGNOFF PASS, 27 checks pass, again at c3d972c on the same build with every own check passing; clock slew 34.1 ps at TT, port skew 19.8 ps, insertion mean 283.4 ps; see clock-closure.rst"
 release-1.0,2026-12-20,c3d972c,release,0.014775,0.0,0.001099,0,0,59331,9934,"signoff run --release on the signoff-fourth build: SIGNOFF PASS, 28 checks pass, record within 2%; see release-1.0.rst"
+power-window-1.0,2026-12-21,a28c681,power,,,,,,,,"power and ir on the release 1.0 database with the 1,920-cycle window: 66.75 mW, clock 11.09 mW, idle 11.10%, partial 23.82%, IR 1.859% VDD and 1.597% VSS; see power-window.rst"
+hold-census-1.0,2026-12-21,d15ed79,census,,,,,,,,"release 1.0 databases: 4,243 hold buffers (CTS 3,208, global route 409, ECO 626), 3,000 on shift paths between different gates, 8,409 of 11,944 shift hops cross gates; see hold-buffers.rst"
+clock-account-1.0,2026-12-21,d15ed79,account,,,,,,,,"release 1.0 database, window runs: clock network 11.094 mW at full load, gated branches 8.241 mW with 1,956 BUFx12 and 1,103 dummy loads; see clock-power.rst"
+cts-v0,2026-12-21,uncommitted,cts,,,,,,,,"trial on the release 1.0 placement, tree as in 1.0: 2,454 clock cells, largest 325.8 ps, port offset 21.9 ps, STA clock group 24.9 mW at activity 0.1; see clock-power.rst"
+cts-v1,2026-12-21,uncommitted,cts,,,,,,,,"failed: tree builder's sink clustering without dummy loads, largest 382.8 ps (38 sinks over 350), port offset 40.6 ps; see clock-power.rst"
+cts-v2,2026-12-21,uncommitted,cts,,,,,,,,"failed: BUFx4 tree buffer, BUFx6f leaves, 176 sinks over 350 ps, port offset 76.6 ps; see clock-power.rst"
+cts-v3,2026-12-21,uncommitted,cts,,,,,,,,"failed: BUFx6f tree buffer, balanced levels, port offset 69.4 ps, sink slew 95.8 ps; see clock-power.rst"
+cts-v4,2026-12-21,uncommitted,cts,,,,,,,,"failed: every clock buffer sized to its load, register mean 393 ps; see clock-power.rst"
+cts-v5,2026-12-21,uncommitted,cts,,,,,,,,"failed: as cts-v4 with dummy loads, register mean 396 ps; see clock-power.rst"
+cts-b1,2026-12-21,uncommitted,cts,,,,,,,,"gated branches rebuilt, 24 registers a leaf: 1,179 clock cells, largest 338.2 ps, port offset 21.9 ps, STA clock group 9.0 mW; see clock-power.rst"
+cts-b2,2026-12-21,uncommitted,cts,,,,,,,,"failed: as cts-b1 with the ungated registers fed from the nearest gate's root net, largest 410.0 ps, sink slew 223.3 ps; see clock-power.rst"
+place-gategroup,2026-12-21,uncommitted,place,0.41,0.0,,,,51282,,"release 1.0 scan netlist with chains stitched by clock gate: 569 hops between clock nets on clk, 46,142 um of chain wire; see hold-buffers.rst"
+cts-fifth-trial,2026-12-21,b244a61,cts,0.01095,0.0,0.00261,,,54518,,"rebuilt gated branches on place-gategroup: 684 leaf buffers, 1,847 hold buffers, largest 338.9 ps, port offset 23.4 ps, 2.4% SLVT; see clock-power.rst"
+grt-fifth-trial,2026-12-21,b244a61,grt,0.02012,0.0,0.00504,0,,,,"46 hold buffers, wire 637,783 um; see clock-power.rst"
+route-fifth-trial,2026-12-21,b244a61,route,,,,0,0,,,"0 DRC markers, 48% utilization"
+eco-fifth-trial,2026-12-21,e99600f,eco,0.0115,0.0,0.0023,0,,,,"88 hold buffers, 175 nets routed in one attempt in 29 min at 4 threads, hold +2.3 ps at FF below the 5 ps margin; see eco-round.rst"
+eco-incr-a,2026-12-21,uncommitted,eco,,,,,,,,"failed: release 1.0 pre-ECO database, 1,251 nets routed incrementally, DRT-1231 at g_port[4].u_input_port.stage_data[2][332]/SI; see eco-round.rst"
+eco-incr-b,2026-12-21,uncommitted,eco,,,,,,,,"unfinished: retry with the stopped cell's nets cleared, ended in its second pass; see eco-round.rst"
+power-fifth-trial,2026-12-21,e99600f,power,,,,,,,,"sign-off power on the eco-fifth-trial database with the window: 61.02 mW, clock 5.249 mW, idle 12.90%, partial 26.13%; see clock-power.rst"
+hold-census-fifth-trial,2026-12-21,e99600f,census,,,,,,,,"trial chain: 1,981 hold buffers (CTS 1,847, global route 46, ECO 88), 162 on shift paths, 601 of 11,944 hops cross gates; see hold-buffers.rst"
+timing-fifth-trial,2026-12-21,e99600f,signoff,0.0115,0.0,0.0023,,,,,"sign-off slack, clocks and electrical on the eco-fifth-trial database: setup +11.5 ps at SS, hold +2.3 ps at FF in func and shift"
+insertion-fifth-trial,2026-12-21,e99600f,check,,,,,,,,"own clock insertion check on the eco-fifth-trial database: largest 342.9 ps over 11,976 sinks, port registers 23.0 and 19.9 ps from the mean; see clock-power.rst"
