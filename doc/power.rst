@@ -285,8 +285,10 @@ edges that reach it while every gate is open in reset.
      - 0
      - 48.6%
 
-Under partial load the macros of port 4 stay off, because port 4 only
-sends. The buffer of a port is on its input side.
+Those shares are over the whole run. Over the window, the busiest macro
+clock runs in 100% of the cycles at full load and 50.0% under partial load
+(runs ``power-window-1.0`` and ``power-fifth-trial``). Under partial load
+the macros of port 4 stay off, because port 4 only sends. The buffer of a port is on its input side.
 
 The testbench checks the same property at the macro pins. Its macro model
 counts the rising edges at ``wclk`` and ``rclk`` of every instance, and the
@@ -366,37 +368,56 @@ Static IR drop
 --------------
 
 Sign-off's ``ir`` check solves the static drop of each rail at the
-full-load power (62.7 mW at TT in run ``signoff-fourth``) with the kit's
-layer resistances, ideal supplies at the bump feed points and each
-instance's power from the full-load run. The feed points are those of the
-centred bump array (``flow/bumps_centred.toml``, 135 points for VDD and 108
-for VSS).
+full-load power of the window with the kit's layer resistances, ideal
+supplies at the bump feed points and each instance's power from the
+full-load run. The feed points are those of the centred bump array
+(``flow/bumps_centred.toml``, 135 points for VDD and 108 for VSS).
 
 The specification's limit is 3% of 0.7 V (21 mV) at 1.25 times full load.
 Static drop on a resistive grid is linear in current, so the sign-off
 limit is set at 2.4% of 0.7 V (16.8 mV) at full load, and the 1.25 times
 figures below are the full-load drops scaled by 1.25. Sign-off's power
 check has no setting that scales the workload's power, so a direct run at
-1.25 times full load was not made.
+1.25 times full load was not made. The mean is taken over every pin in
+sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
 
-.. list-table:: Static drop per rail (run ``signoff-fourth``)
+.. list-table:: Static drop per rail at full load over the window
    :header-rows: 1
 
-   * - Rail
-     - Full load, worst
-     - Full load, mean
+   * - Rail and release
+     - Power
+     - Worst
+     - Mean
      - 1.25 x full load, worst (scaled)
      - Limit at 1.25 x
-   * - VDD
-     - 11.43 mV (1.63%)
-     - 2.58 mV
-     - 14.29 mV (2.04%)
+   * - VDD, 1.0 (run ``power-window-1.0``)
+     - 66.7 mW
+     - 13.01 mV (1.859%)
+     - 2.56 mV
+     - 16.27 mV (2.32%)
      - 21 mV (3%)
-   * - VSS
-     - 9.74 mV (1.39%)
-     - 3.94 mV
-     - 12.17 mV (1.74%)
+   * - VSS, 1.0
+     - 66.7 mW
+     - 11.18 mV (1.597%)
+     - 4.42 mV
+     - 13.98 mV (2.00%)
      - 21 mV (3%)
+   * - VDD, 1.1 (run ``ir-fifth-trial``)
+     - 61.0 mW
+     - 11.17 mV (1.596%)
+     - 2.28 mV
+     - 13.97 mV (2.00%)
+     - 21 mV (3%)
+   * - VSS, 1.1
+     - 61.0 mW
+     - 11.61 mV (1.659%)
+     - 4.02 mV
+     - 14.51 mV (2.07%)
+     - 21 mV (3%)
+
+Averaged over the whole run, as release 1.0 was signed off (run
+``signoff-fourth``, 62.7 mW), the drops were 11.43 mV on VDD and 9.74 mV
+on VSS.
 
 ``make own-ir-drop`` (``scripts/ir_drop.py``) reads both rails from the
 sign-off report and holds each to 2.4% of 0.7 V. It passed in run
@@ -404,9 +425,11 @@ sign-off report and holds each to 2.4% of 0.7 V. It passed in run
 text of sign-off's items, which gives three digits (11.4 mV), so its VDD
 figure is below the 11.43 mV in the table.
 
-The worst drop of both rails lies at the north edge, in port 4's
-``u_sram_high`` read clock gate at (73.9, 162.8) um for VDD and
-(73.9, 162.5) um for VSS. Every VDD point within 90% of the worst lies on
+In run ``signoff-fourth`` the worst drop of both rails lay at the north
+edge, in port 4's ``u_sram_high`` read clock gate at (73.9, 162.8) um for
+VDD and (73.9, 162.5) um for VSS. In run ``ir-fifth-trial`` the VDD worst
+is at the same gate, and the VSS worst at port 4's ``u_sram_low`` write
+clock gate at (92.4, 162.5) um. Every VDD point within 90% of the worst lies on
 the north edge between x = 73 and 93 um, between the two macros of port 4,
 about 50 um from the nearest VDD bump. The south edge centre, between the
 macros of port 5, reaches 9.9 mV. These places were read from sign-off's

@@ -74,3 +74,4 @@ power-fifth-trial,2026-12-21,e99600f,power,,,,,,,,"sign-off power on the eco-fif
 hold-census-fifth-trial,2026-12-21,e99600f,census,,,,,,,,"trial chain: 1,981 hold buffers (CTS 1,847, global route 46, ECO 88), 162 on shift paths, 601 of 11,944 hops cross gates; see hold-buffers.rst"
 timing-fifth-trial,2026-12-21,e99600f,signoff,0.0115,0.0,0.0023,,,,,"sign-off slack, clocks and electrical on the eco-fifth-trial database: setup +11.5 ps at SS, hold +2.3 ps at FF in func and shift"
 insertion-fifth-trial,2026-12-21,e99600f,check,,,,,,,,"own clock insertion check on the eco-fifth-trial database: largest 342.9 ps over 11,976 sinks, port registers 23.0 and 19.9 ps from the mean; see clock-power.rst"
+ir-fifth-trial,2026-12-21,e99600f,ir,,,,,,,,"sign-off ir on the eco-fifth-trial database at the window power (61.0 mW): VDD 1.596%, VSS 1.659% of 0.7 V"
