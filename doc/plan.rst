@@ -502,6 +502,34 @@ In idle, the root tree, the clock pins of the gates and the ungated branch
 toggle in every cycle, and a gated branch toggles only in the cycles in
 which its gate is open.
 
+.. list-table:: Clock tree as built (trial chain of release 1.1)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Leaf buffers below the register gates
+     - 684 (384 BUFx6f, 74 BUFx8, 11 BUFx12, 35 BUFx4, 10 BUFx3, 170 BUFx2)
+     - ``cts-fifth-trial``
+   * - Register gates sized up
+     - 3 ICGx3, 6 ICGx4
+     - ``cts-fifth-trial``
+   * - Delay buffers removed, far-sink buffers added, gates delayed
+     - 1, 14, 8
+     - ``cts-fifth-trial``
+   * - Register mean and largest arrival, SS, placement estimate
+     - 300.2 ps, 338.9 ps
+     - ``cts-fifth-trial``
+   * - Largest arrival at a clock sink, SS, routed
+     - 342.9 ps over 11,976 sinks of both clocks
+     - ``insertion-fifth-trial``
+   * - ``clk`` port registers from the mean, SS, routed
+     - 23.0 ps (input), 19.9 ps (output)
+     - ``insertion-fifth-trial``
+   * - Clock network power at full load
+     - 5.249 mW (release 1.0: 11.094 mW)
+     - ``power-fifth-trial``
+
 Hold repair follows the tree. The ``hclk`` flops form a chain of their
 own. The ``clk`` chains are stitched so that the flops of one clock gate
 follow each other (``flow/scripts/scan_stitch.tcl``),

@@ -13,18 +13,30 @@ port (`NUM_VC = 3`).
 
 ## Status
 
-The design is signed off. Release 1.0 is commit c3d972c. Run
-`signoff-fourth` ([runs/release-1.0.rst](runs/release-1.0.rst)) built it
-with `make signoff` in a fresh clone with an empty build folder: every
-stage to a routed, filled and streamed GDS, the hand-off views with their
-read-back, the full `signoff` in both modes (`func`, `shift`) at every
-corner, the idle and partial power runs and the project's own checks. The
-verdict was SIGNOFF PASS with 27 checks passing, every own check passed,
-and `signoff run signoff/xbar.toml --release` on the same build gave
-SIGNOFF PASS with 28 checks passing. The ECO round stopped twice and the
-own checks once during that chain. Each stop was fixed in a commit, and
-`make signoff` went on in the same clone from the first stage whose inputs
-had changed, as the release record lists.
+Release 1.0 is signed off at commit c3d972c. Run `signoff-fourth`
+([runs/release-1.0.rst](runs/release-1.0.rst)) built it with `make signoff`
+in a fresh clone with an empty build folder: every stage to a routed,
+filled and streamed GDS, the hand-off views with their read-back, the full
+`signoff` in both modes (`func`, `shift`) at every corner, the idle and
+partial power runs and the project's own checks. The verdict was SIGNOFF
+PASS with 27 checks passing, every own check passed, and `signoff run
+signoff/xbar.toml --release` on the same build gave SIGNOFF PASS with 28
+checks passing. The ECO round stopped twice and the own checks once during
+that chain, and each stop was fixed in a commit and resumed in the same
+clone, as the release record lists.
+
+Release 1.1 recovers standard-cell power in the clock network and measures
+power over the 1,920 cycles of full load that the workload run holds. The
+RTL and the testbench are those of release 1.0. Each gated branch of the
+clock tree is rebuilt as one level of sized leaf buffers, without dummy
+loads ([runs/clock-power.rst](runs/clock-power.rst)), the scan chains are
+stitched through one clock gate's flops at a time
+([runs/hold-buffers.rst](runs/hold-buffers.rst)), and the ECO round routes
+only the nets that it changed ([runs/eco-round.rst](runs/eco-round.rst)).
+The column for release 1.1 below gives the trial chain at commit e99600f,
+whose stages are the release's. The release chain itself, one
+uninterrupted `make signoff` from a fresh clone at e99600f, had not ended
+when these figures were written.
 
 The RTL is frozen at commit 7ebaf66 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 The outline that the first routed run on it fixed is a 166.32 x 166.32 um
@@ -33,27 +45,36 @@ report, a review finding or a failing test.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
+Release 1.0 is run `signoff-fourth` at commit c3d972c, with its power and
+drop measured again over the full-load window in run `power-window-1.0`.
+Release 1.1 is the trial chain at commit e99600f: runs `timing-fifth-trial`
+(sign-off slack, clocks and electrical), `power-fifth-trial` and
+`ir-fifth-trial` (sign-off power and drop), `insertion-fifth-trial` and
+`hold-census-fifth-trial` (own checks), on one final database.
+
+| Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | routed and extracted, both modes: setup +14.8 ps at SS, hold +1.1 ps at FF | `signoff-fourth`, c3d972c |
-| Throughput per output | 100% | 100% | `signoff-fourth`, c3d972c (bench `workload`) |
-| Head latency | at most 9 cycles | 6 cycles | `signoff-fourth`, c3d972c (bench `workload`) |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | `signoff-fourth`, c3d972c |
-| Utilization | 52% | 51.19% | `signoff-fourth`, c3d972c |
-| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | `signoff-fourth`, c3d972c |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | `signoff-fourth`, c3d972c |
-| Gated flops | at least 92% | 97.73% (own check) | `signoff-fourth`, c3d972c |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | `signoff-fourth`, c3d972c |
-| Port register skew | within 30 ps of the mean | 19.8 ps | `signoff-fourth`, c3d972c |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | `signoff-fourth`, c3d972c |
-| DRC, LVS, routing, antennas | clean | pass, 0 router violations | `signoff-fourth`, c3d972c |
-| RTL comparison, equivalence, gate-level simulation | pass | pass | `signoff-fourth`, c3d972c |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.63% VDD (11.4 mV), 1.39% VSS (9.7 mV) | `signoff-fourth`, c3d972c |
-| Full-load power | (reference for the ratios) | 62.7 mW, 38.4 mW of it in the macros (estimate) | `signoff-fourth`, c3d972c |
-| Idle power | at most 15% of full load | 13.49% of the standard-cell power (3.27 of 24.25 mW), no macro clocked | `signoff-fourth`, c3d972c |
-| Partial-load power | at most 40% of full load | 27.82% (6.75 mW), only port 0's macros clocked | `signoff-fourth`, c3d972c |
-| Mutants | 85% and 70% | 28 of 30, 19 of 20 | `signoff-fourth`, c3d972c |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | `signoff-fourth`, c3d972c, and `make bench-ci` in CI |
+| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +11.5 ps at SS, hold +2.3 ps at FF, both modes |
+| Throughput per output | 100% | 100% | RTL unchanged, not run again |
+| Head latency | at most 9 cycles | 6 cycles | RTL unchanged, not run again |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 54,518 after the clock tree stage |
+| Utilization | 52% | 51.19% | 48% after detailed route (flow report) |
+| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | same outline |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.4% after the clock tree stage |
+| Gated flops | at least 92% | 97.73% (own check) | netlist gating unchanged |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 342.9 ps at SS over 11,976 sinks (own check) |
+| Port register skew | within 30 ps of the mean | 19.8 ps | 23.0 ps (own check) |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | not yet read |
+| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.249 mW |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,981 |
+| DRC, LVS, routing, antennas | clean | pass, 0 router violations | 0 router violations in the flow, sign-off not run |
+| RTL comparison, equivalence, gate-level simulation | pass | pass | not run on the trial |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.596% VDD, 1.659% VSS |
+| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 61.02 mW, 38.63 mW in the macros |
+| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.90% (2.89 of 22.39 mW), no macro clocked |
+| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 26.13% (5.85 mW), only port 0's macros clocked |
+| Mutants | 85% and 70% | 28 of 30, 19 of 20 | RTL and testbench unchanged |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | RTL and testbench unchanged |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
@@ -66,9 +87,25 @@ next run's record check compares with it.
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
   enforces ([runs/mutants.rst](runs/mutants.rst)).
-- Hold at FF is met with 1.1 ps to spare, below the 5 ps margin that the
-  ECO round repairs to, because the round routes every signal net again
-  after its repair ([runs/setup-closure.rst](runs/setup-closure.rst)).
+- Hold at FF is met with 2.3 ps to spare in the trial chain of release 1.1
+  (1.1 ps in release 1.0), below the 5 ps margin that the ECO round
+  repairs to. The round judges its repair on the final stage's extraction
+  with the new nets estimated, and the routed result reads less
+  ([runs/eco-round.rst](runs/eco-round.rst)).
+- Clock insertion in the trial chain of release 1.1 is 342.9 ps at its
+  largest, 7 ps within the 350 ps cap. Routing put it 4 ps above the clock
+  tree stage's estimate, and the late-sink lift acts only above 340 ps.
+- The ECO round's incremental route stopped with DRT-1231 on the release
+  1.0 database at an untouched scan input across a gcell line. The cause
+  is not removed, and the round falls back to routing every signal net
+  again on such a stop ([runs/eco-round.rst](runs/eco-round.rst)).
+- The ungated registers keep the tree builder's branch with its delay
+  chain, and the launching and capturing branches were not given more
+  common path. A rebuild of the ungated branch failed on slew and
+  insertion ([runs/clock-power.rst](runs/clock-power.rst)).
+- Functional hold buffers rose from 1,189 to 1,819, on the input ports and
+  the register paths into the macros, while those on shift paths fell from
+  3,054 to 162 ([runs/hold-buffers.rst](runs/hold-buffers.rst)).
 - Paths and power through the macros rest on the kit's typical-only view of
   `fakeregfile_128x64` and a 3 mW estimate a macro, so they are estimates.
 - The locked limits set the planned size at 96,000 cells, twice the
