@@ -526,6 +526,15 @@ which its gate is open.
    * - ``clk`` port registers from the mean, SS, routed
      - 23.0 ps (input), 19.9 ps (output)
      - ``insertion-fifth-trial``
+   * - ``clk`` port registers from the mean, SS, sign-off
+     - 22.0 ps (goal 30 ps)
+     - ``timing-fifth-trial``
+   * - Mean arrival at the ``clk`` registers, SS, sign-off
+     - 286.4 ps
+     - ``timing-fifth-trial``
+   * - Clock slew at TT, sign-off
+     - 51.4 ps, 0 of 11,952 pins over (limit 60 ps)
+     - ``timing-fifth-trial``
    * - Clock network power at full load
      - 5.249 mW (release 1.0: 11.094 mW)
      - ``power-fifth-trial``

@@ -62,9 +62,9 @@ Release 1.1 is the trial chain at commit e99600f: runs `timing-fifth-trial`
 | Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | same outline |
 | SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.4% after the clock tree stage |
 | Gated flops | at least 92% | 97.73% (own check) | netlist gating unchanged |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 342.9 ps at SS over 11,976 sinks (own check) |
-| Port register skew | within 30 ps of the mean | 19.8 ps | 23.0 ps (own check) |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | not yet read |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 342.9 ps at SS over 11,976 sinks (own check), mean 286.4 ps (sign-off) |
+| Port register skew | within 30 ps of the mean | 19.8 ps | 22.0 ps |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 51.4 ps, 0 of 11,952 pins over |
 | Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.249 mW |
 | Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,981 |
 | DRC, LVS, routing, antennas | clean | pass, 0 router violations | 0 router violations in the flow, sign-off not run |
