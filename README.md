@@ -33,10 +33,17 @@ loads ([runs/clock-power.rst](runs/clock-power.rst)), the scan chains are
 stitched through one clock gate's flops at a time
 ([runs/hold-buffers.rst](runs/hold-buffers.rst)), and the ECO round routes
 only the nets that it changed ([runs/eco-round.rst](runs/eco-round.rst)).
-The column for release 1.1 below gives the trial chain at commit e99600f,
-whose stages are the release's. The release chain itself, one
-uninterrupted `make signoff` from a fresh clone at e99600f, had not ended
-when these figures were written.
+
+Release 1.1 is not signed off. Run `signoff-fifth`
+([runs/release-1.1.rst](runs/release-1.1.rst)) was one uninterrupted
+`make signoff THREADS=8` from a fresh clone at commit e99600f, beside the
+locked copy of the limits and testbench. Its sign-off passed 27 checks,
+`lock` among them, and failed one goal: routed utilization is 48.36%
+against at least 50%, because the same logic with fewer clock and hold
+buffers fills less of the core that was fixed at RTL freeze. That goal is
+now listed in `signoff/pending`, so sign-off reads SIGNOFF OPEN, and
+`signoff run --release`, which allows nothing open, was not run. Clock
+network power at full load fell from 11.09 to 5.25 mW.
 
 The RTL is frozen at commit 7ebaf66 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 The outline that the first routed run on it fixed is a 166.32 x 166.32 um
@@ -47,39 +54,38 @@ report, a review finding or a failing test.
 
 Release 1.0 is run `signoff-fourth` at commit c3d972c, with its power and
 drop measured again over the full-load window in run `power-window-1.0`.
-Release 1.1 is the trial chain at commit e99600f: runs `timing-fifth-trial`
-(sign-off slack, clocks and electrical), `power-fifth-trial` and
-`ir-fifth-trial` (sign-off power and drop), `insertion-fifth-trial` and
-`hold-census-fifth-trial` (own checks), on one final database.
+Release 1.1 is run `signoff-fifth` at commit e99600f, with its sign-off,
+its idle and partial power runs and its own checks. Its stages gave the
+same database as the trial chain before it.
 
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
 | Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +11.5 ps at SS, hold +2.3 ps at FF, both modes |
-| Throughput per output | 100% | 100% | RTL unchanged, not run again |
-| Head latency | at most 9 cycles | 6 cycles | RTL unchanged, not run again |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 54,518 after the clock tree stage |
-| Utilization | 52% | 51.19% | 48% after detailed route (flow report) |
+| Throughput per output | 100% | 100% | 100% |
+| Head latency | at most 9 cycles | 6 cycles | 6 cycles |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,666 after the tree, repair and ECO |
+| Utilization | 52% | 51.19% | 48.36%, under the 50% goal (pending) |
 | Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | same outline |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.4% after the clock tree stage |
-| Gated flops | at least 92% | 97.73% (own check) | netlist gating unchanged |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.87% of 54,666 cells (own check) |
+| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) |
 | Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 342.9 ps at SS over 11,976 sinks (own check), mean 286.4 ps (sign-off) |
 | Port register skew | within 30 ps of the mean | 19.8 ps | 22.0 ps |
 | Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 51.4 ps, 0 of 11,952 pins over |
 | Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.249 mW |
-| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,981 |
-| DRC, LVS, routing, antennas | clean | pass, 0 router violations | 0 router violations in the flow, sign-off not run |
-| RTL comparison, equivalence, gate-level simulation | pass | pass | not run on the trial |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,981 (own check) |
+| DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations |
+| RTL comparison, equivalence, gate-level simulation | pass | pass | pass |
 | Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.596% VDD, 1.659% VSS |
-| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 61.02 mW, 38.63 mW in the macros |
+| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 61.02 mW, 38.63 mW in the macros (estimate) |
 | Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.90% (2.89 of 22.39 mW), no macro clocked |
 | Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 26.13% (5.85 mW), only port 0's macros clocked |
-| Mutants | 85% and 70% | 28 of 30, 19 of 20 | RTL and testbench unchanged |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | RTL and testbench unchanged |
+| Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
-main figures of the release run, written by `signoff run --record`, and the
-next run's record check compares with it.
+main figures of run `signoff-fifth`, written by `signoff run --record`, and
+the next run's record check compares with it.
 
 ## What is open
 
@@ -87,12 +93,17 @@ next run's record check compares with it.
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
   enforces ([runs/mutants.rst](runs/mutants.rst)).
-- Hold at FF is met with 2.3 ps to spare in the trial chain of release 1.1
-  (1.1 ps in release 1.0), below the 5 ps margin that the ECO round
+- Release 1.1 is not signed off. Its routed utilization, 48.36%, is under
+  the 50% goal, because the outline stayed as fixed at RTL freeze while the
+  clock and hold buffers shrank. The goal stands in `signoff/pending`, and
+  a smaller core would need a new floorplan
+  ([runs/release-1.1.rst](runs/release-1.1.rst)).
+- Hold at FF is met with 2.3 ps to spare in release 1.1 (1.1 ps in
+  release 1.0), below the 5 ps margin that the ECO round
   repairs to. The round judges its repair on the final stage's extraction
   with the new nets estimated, and the routed result reads less
   ([runs/eco-round.rst](runs/eco-round.rst)).
-- Clock insertion in the trial chain of release 1.1 is 342.9 ps at its
+- Clock insertion in release 1.1 is 342.9 ps at its
   largest, 7 ps within the 350 ps cap. Routing put it 4 ps above the clock
   tree stage's estimate, and the late-sink lift acts only above 340 ps.
 - The ECO round's incremental route stopped with DRT-1231 on the release
@@ -111,9 +122,9 @@ next run's record check compares with it.
 - The locked limits set the planned size at 96,000 cells, twice the
   specification's 48,000. The table above measures the cell count against
   48,000.
-- `lock` is N/A in a fresh clone, which has no locked copy beside it, and
-  `signoff run signoff/xbar.toml --only lock` passes in the working
-  checkout.
+- `lock` is N/A in a clone that has no locked copy beside it. Run
+  `signoff-fifth` ran beside one, and `lock` passed there, as it does in
+  the working checkout.
 
 The block is flat, so flat timing across a hierarchy of hardened blocks
 does not apply.
