@@ -76,5 +76,5 @@ timing-fifth-trial,2026-12-21,e99600f,signoff,0.0115,0.0,0.0023,,,,,"sign-off sl
 insertion-fifth-trial,2026-12-21,e99600f,check,,,,,,,,"own clock insertion check on the eco-fifth-trial database: largest 342.9 ps over 11,976 sinks, port registers 23.0 and 19.9 ps from the mean; see clock-power.rst"
 ir-fifth-trial,2026-12-21,e99600f,ir,,,,,,,,"sign-off ir on the eco-fifth-trial database at the window power (61.0 mW): VDD 1.596%, VSS 1.659% of 0.7 V"
 signoff-fifth,2026-12-21,e99600f,signoff,0.011503,0.0,0.002317,0,0,54666,9191,"one uninterrupted make signoff from a fresh clone beside the lock, 150 min: SIGNOFF FAIL, 27 checks pass (lock included), utilisation_pct 48.36 under the 50% goal; clock power 5.249 mW, every own check passed; see release-1.1.rst"
-chain-fifth-a,2026-12-21,c31a7d6,signoff,,,,,,,,"stopped by hand in synthesis after 6 min, because its ECO round would not repair hold at +0.9 ps; see release-1.1.rst"
+chain-fifth-a,2026-12-21,c31a7d6,signoff,,,,,,,,"stopped in synthesis after 6 min, because its ECO round would not repair hold at +0.9 ps; see release-1.1.rst"
 ci-fifth,2026-12-21,741518a,ci,,,,,,,,"make ci THREADS=4 CI_BENCH_THREADS=3 in a fresh clone with an empty HOME: 8 steps passed in 1,139 s, beside the release chain"
