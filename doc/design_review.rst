@@ -495,8 +495,7 @@ tree worked through it. The section was then fixed.
        1.1 above it (342.9 against 338.9 ps), 7 ps within the cap. No
        margin was added to the tree, so the margin stays thin
      - Sign-off's ``clock_latency_ns`` goal and the own clock insertion
-       check on the routed database (runs ``timing-fifth-trial`` and
-       ``insertion-fifth-trial``)
+       check on the routed database (run ``signoff-fifth``, 342.9 ps)
    * - K2
      - Minor
      - A gate clock pin at 309 ps plus the mean gate and leaf delays
@@ -513,7 +512,7 @@ tree worked through it. The section was then fixed.
      - None. Sign-off measures port skew from the mean arrival of the
        clock's registers, and the 30 ps goal in ``signoff/xbar.toml`` is
        set on that figure. The absolute cap is held by K1
-     - Sign-off ``port_skew_ns`` goal (run ``timing-fifth-trial``)
+     - Sign-off ``port_skew_ns`` goal (run ``signoff-fifth``)
    * - K4
      - Minor
      - The ungated chain is trimmed before far sinks get their buffers, so
@@ -530,7 +529,7 @@ tree worked through it. The section was then fixed.
      - Macro gates are not rebuilt or sized (``register_gates`` takes only
        gates that reach registers), and the section says so. The early
        macro clock is as in release 1.0
-     - Clock slew and slack items of sign-off (run ``timing-fifth-trial``)
+     - Clock slew and slack items of sign-off (run ``signoff-fifth``)
    * - K6
      - Minor
      - A register moved to a leaf buffer's input by the lift, or a gate
@@ -538,28 +537,28 @@ tree worked through it. The section was then fixed.
        next to it need hold buffers again
      - None. Hold repair runs after the adjustments, at both corners and in
        both modes, and the hold buffers are counted
-     - Hold buffer census (run ``hold-census-fifth-trial``), sign-off
-       ``slack`` hold items at FF (run ``timing-fifth-trial``)
+     - Hold buffer census (run ``hold-census-fifth-trial``), own hold
+       buffer check and sign-off ``slack`` hold items at FF (run
+       ``signoff-fifth``)
    * - K7
      - Minor
      - The section did not say how ``hclk`` flops are stitched
      - The section now says that they form a chain of their own
-     - Own scan shift check (release chain)
+     - Own scan shift check (run ``signoff-fifth``)
    * - K8
      - Minor
      - The section gave no idle estimate, and a lower full-load figure
        lowers the idle budget
      - The idle and partial runs are measured on the new tree with the
        same window as full load
-     - Own power ratio check on the trial database (run
-       ``power-fifth-trial``)
+     - Own power ratio check (run ``signoff-fifth``, 12.90% idle)
    * - K9
      - Minor
      - Leaf buffers and gates are sized to 40 ps at SS with no margin, on
        the placement estimate
      - None. The specification's limit is 60 ps at TT, and sign-off reads
        the routed slew
-     - Sign-off ``clocks`` slew items (run ``timing-fifth-trial``)
+     - Sign-off ``clocks`` slew items (run ``signoff-fifth``)
    * - K10
      - Minor
      - The section said every gated register is exactly two cells below the
