@@ -13,6 +13,11 @@ run (``make signoff THREADS=8``, commit 3a15676 for the flow stages up to
 the final database and 69902b8 for the ECO round). Its sign-off ended
 SIGNOFF PASS at commit 69902b8 and again at commit c3d972c on the same
 database, where every own check passed too. Each table names its run.
+These notes describe release 1.0, which is the signed-off hand-off. Release
+1.1 keeps the outline, pins and RTL, and its chain (run ``signoff-fifth``)
+is not signed off. Its mean clock arrival at the ``clk`` registers is
+286.4 ps at SS against 283.4 ps, and its hold at FF +2.3 ps against
++1.1 ps.
 
 Outline and area
 ----------------
