@@ -362,7 +362,11 @@ floorplan script sizes the core from the synthesised area times 1.33, at
 
 The first routed run on the frozen RTL fixed the outline at RTL freeze
 (commit 7ebaf66, the RTL freeze record in ``runs/``), and every run since
-has kept it.
+has kept it. In release 1.1 (run ``signoff-fifth``) the rebuilt clock
+branches and the gate-grouped scan chains leave 54,666 cells of 9,191 um2,
+1.20 times the synthesised area, and the utilization falls to 48.36%, under
+the 50% that sign-off's goal holds. The core was not made smaller, because
+that is a new floorplan with new pin places for the SoC.
 
 Power grid
 ~~~~~~~~~~
