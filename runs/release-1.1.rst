@@ -57,9 +57,16 @@ release 1.0 filled 51.19% of it. Release 1.1 took 743 um2 of clock and
 hold buffers out of the same logic (cell area 9,190.8 against 9,933.8 um2),
 so it fills 48.36%. Raising the figure again needs a smaller core, which is
 a new floorplan with its pins, grid and bumps, and this release did not
-make one. The goal stands in ``signoff/pending`` from commit 04b236d, so
-sign-off now reads SIGNOFF OPEN, and ``signoff run --release``, which
-allows nothing open, was not run.
+make one. The goal stands in ``signoff/pending`` from commit 04b236d. Sign-off then ran
+again on the same build in the same clone, after ``git pull`` to commit
+964e1d9, which changed only that list, records and documents (run
+``signoff-fifth-open``)::
+
+    OPEN  goals        8 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN xbar (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release``, which allows nothing open, was not run.
 
 Own checks
 ----------
