@@ -41,7 +41,8 @@ locked copy of the limits and testbench. Its sign-off passed 27 checks,
 `lock` among them, and failed one goal: routed utilization is 48.36%
 against at least 50%, because the same logic with fewer clock and hold
 buffers fills less of the core that was fixed at RTL freeze. That goal is
-now listed in `signoff/pending`, so sign-off reads SIGNOFF OPEN, and
+now listed in `signoff/pending`, and sign-off on the same build then read
+SIGNOFF OPEN with 28 checks passing (run `signoff-fifth-open`).
 `signoff run --release`, which allows nothing open, was not run. Clock
 network power at full load fell from 11.09 to 5.25 mW.
 
