@@ -79,3 +79,4 @@ signoff-fifth,2026-12-21,e99600f,signoff,0.011503,0.0,0.002317,0,0,54666,9191,"o
 chain-fifth-a,2026-12-21,c31a7d6,signoff,,,,,,,,"stopped in synthesis after 6 min, because its ECO round would not repair hold at +0.9 ps; see release-1.1.rst"
 ci-fifth,2026-12-21,741518a,ci,,,,,,,,"make ci THREADS=4 CI_BENCH_THREADS=3 in a fresh clone with an empty HOME: 8 steps passed in 1,139 s, beside the release chain"
 signoff-fifth-open,2026-12-21,964e1d9,signoff,0.011503,0.0,0.002317,0,0,54666,9191,"sign-off again on the signoff-fifth build with the utilization goal pending: SIGNOFF OPEN, 28 checks pass (record included), goals open; see release-1.1.rst"
+ci-fifth-b,2026-12-21,f563540,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: 8 steps passed in 1,167 s"
