@@ -336,37 +336,54 @@ Core size
 
 Utilization is the routed design's cell area (fill and decap excluded, taps
 included) plus the macro area, over the core. Scan flip-flops, taps, hold
-and repair buffers add 20 to 35% to the synthesised cell area, so the
-floorplan script sizes the core from the synthesised area times 1.33, at
+and repair buffers add to the synthesised cell area, so the floorplan
+script sizes the core from the synthesised area times a growth factor, at
 52%, and rounds the side up to a whole number of 2.16 um.
 
-.. list-table:: Core size (run ``signoff-fourth``)
+The factor was 1.33 in release 1.0, where the routed area came out at 1.29
+times the synthesised area. Release 1.1 rebuilt the clock branches and
+grouped the scan chains by clock gate, which took 743 um2 of clock and hold
+buffers out (run ``signoff-fifth``: 9,191 um2, 1.20 times the synthesised
+area). On the release 1.0 core that left 48.36%, so release 1.1 sizes the
+core with the measured factor of 1.20.
+
+.. list-table:: Core size
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.0
+     - Release 1.1
    * - Standard cells, synthesised at ``NUM_VC = 3`` (50,481 cells)
      - 7,683 um2
-   * - Standard cells, routed estimate (times 1.33)
+     - 7,683 um2
+   * - Growth factor
+     - 1.33
+     - 1.20
+   * - Standard cells, routed estimate
      - 10,218 um2
+     - 9,220 um2
    * - Macros, 12 x 8.36 x 33.6 um
      - 3,371 um2
-   * - Core at 52%
-     - 26,134 um2, which gives 162.00 x 162.00 um
+     - 3,371 um2
+   * - Core at 52%, side rounded up to 2.16 um
+     - 162.00 x 162.00 um (26,244 um2)
+     - 157.68 x 157.68 um (24,863 um2)
    * - Die, with 2.16 um on each side
-     - 166.32 x 166.32 um
-   * - Standard cells, routed (59,331 cells after the ECO round)
-     - 9,934 um2, 1.29 times the synthesised area, and 130 um2 of taps
-   * - Utilization
-     - 51.19%
+     - 166.32 x 166.32 um (27,662 um2)
+     - 162.00 x 162.00 um (26,244 um2)
 
-The first routed run on the frozen RTL fixed the outline at RTL freeze
-(commit 7ebaf66, the RTL freeze record in ``runs/``), and every run since
-has kept it. In release 1.1 (run ``signoff-fifth``) the rebuilt clock
-branches and the gate-grouped scan chains leave 54,666 cells of 9,191 um2,
-1.20 times the synthesised area, and the utilization falls to 48.36%, under
-the 50% that sign-off's goal holds. The core was not made smaller, because
-that is a new floorplan with new pin places for the SoC.
+With the routed cells and taps of run ``signoff-fifth`` (9,321 um2) and
+the macros, the 157.68 um core comes to 51.0%. The next smaller side,
+155.52 um, would give 52.5%, above the 52% target.
+
+Every place in the floorplan is taken from the core's edges and centre.
+The edge channels of 18 um and the pair channel of 24 um are unchanged, and
+the space between each west or east pair and the north and south pairs
+narrows from 25.9 to 23.8 um. The pin
+windows are set from the die's centre, so every window of fixed length
+keeps its length and the edge windows of ports 0 to 3 lose 2.16 um each.
+The bump array and the mesh are derived from the die and the macros
+again, so the bumps move with the die centre.
 
 Power grid
 ~~~~~~~~~~

@@ -29,9 +29,10 @@ puts [format "floorplan: %d cells, %.0f um2 of cells, %d macros, %.0f um2 of mac
   [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area [llength $macros] $macro_area]
 
 # Size the core
-# Scan, taps, hold and repair buffers add about a third to the synthesized
-# cell area, and utilization is taken on the routed design.
-set growth 1.33
+# Scan, taps, hold and repair buffers add a fifth to the synthesized cell
+# area since the clock branches were rebuilt (1.20 in run signoff-fifth),
+# and utilization is taken on the routed design.
+set growth 1.20
 set utilization 0.52
 set grid 2.16
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
