@@ -113,6 +113,11 @@ runs/placement.png: $(FLOW_REPORTS)/placement.png
 $(FLOW_REPORTS)/floorplan.boxes: $(FLOW_RESULTS)/3_pdn.odb
 $(FLOW_REPORTS)/placement.boxes: $(FLOW_RESULTS)/4_place.odb
 
+.PHONY: bump-offsets
+# Early drop with the bump array at other offsets than the two of sign-off
+bump-offsets: $(FLOW_RESULTS)/3_pdn.odb
+	FLOW_RESULTS=$(FLOW_RESULTS) THREADS=$(THREADS) scripts/bump_offsets.sh
+
 .PHONY: synth floorplan pdn place-global place cts-trial ir-early ci-flow power-sources flow-pictures FLOW_FORCE
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
