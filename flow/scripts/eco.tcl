@@ -40,10 +40,27 @@ read_sdc $::env(FLOW_SDC)
 set worst_setup [expr {min($func_setup_slow, $func_setup_fast, $shift_setup_slow, $shift_setup_fast)}]
 set worst_hold [expr {min($func_hold_slow, $func_hold_fast, $shift_hold_slow, $shift_hold_fast)}]
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+
+# Find the pins over their slew or load limit at either corner
+proc limit_misses { path } {
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set misses {}
+  set file [open $path]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name] } {
+      lappend misses $pin_name
+    }
+  }
+  close $file
+  return [lsort -unique $misses]
+}
+set misses [limit_misses $reports/6_eco_limits.rpt]
+puts "eco: before, [llength $misses] pins over their slew or load limit"
+
 # Repair whenever hold is under the round's margin of 5 ps, not only when it
 # fails, because sign-off's extraction reads hold up to a few ps apart from
 # the flow's.
-if { $worst_setup >= 0 && $worst_hold >= 5.0 } {
+if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 } {
   puts "eco: nothing to repair"
   exit
 }
@@ -77,10 +94,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+global_route -start_incremental
+
+# Upsize the driver of each slew or load miss
+# The stages repair slew with a 10% margin on estimated wires, and a long
+# scan hop from a weak flop read 323 ps against 320 ps once routed and
+# extracted. A stronger drive of the same cell mends it without new wires,
+# and the timing repair below then sees the new delays.
+proc larger_cell { name } {
+  if { ![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_\w+)$} $name -> base size flag suffix] } {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib_cell [get_lib_cells -quiet ${base}x*${suffix}] {
+    set other_name [get_name $lib_cell]
+    if { [regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_\w+)$} $other_name -> other_base other_size] \
+      && $other_base eq $base && $other_size > $size && ($best eq "" || $other_size < $best_size) } {
+      set best $other_name
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+
+set upsized 0
+foreach pin_name $misses {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if { $pin eq "" } {
+    error "eco: limit miss at $pin_name, which names no pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set driver ""
+  foreach net_pin [get_pins -quiet -of_objects $net] {
+    if { [get_property $net_pin direction] eq "output" } {
+      set driver $net_pin
+    }
+  }
+  if { $driver eq "" } {
+    error "eco: limit miss at $pin_name on a net without a cell driver"
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_name [get_lib_cells -of_objects $cell]]
+  set larger [larger_cell $master]
+  if { $larger eq "" } {
+    error "eco: limit miss at $pin_name, and $master has no larger size"
+  }
+  replace_cell $cell $larger
+  incr upsized
+  puts "eco: [get_full_name $cell] from $master to $larger for $pin_name"
+}
+set misses [limit_misses $reports/6_eco_limits.rpt]
+puts "eco: $upsized drivers upsized, [llength $misses] pins still over their limit"
+if { [llength $misses] > 0 } {
+  error "eco: slew or load misses remain at [join $misses {, }]"
+}
+
 # Repair setup first, then hold with the hold cells freed
 # A round with a hold margin of 2 ps read -1.5 ps at FF once the new
 # buffers were routed and extracted, so the margin is 5 ps.
-global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
 read_sdc $::env(SHIFT_SDC)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -214,6 +286,7 @@ foreach corner $flow_corners {
 lassign [worst_slacks] func_setup_slow func_hold_slow func_setup_fast func_hold_fast
 read_sdc $::env(SHIFT_SDC)
 lassign [worst_slacks] shift_setup_slow shift_hold_slow shift_setup_fast shift_hold_fast
+puts "eco: after, [llength [limit_misses $reports/6_eco_limits_after.rpt]] pins over their slew or load limit"
 puts [format "eco: after, func setup %.1f/%.1f ps, func hold %.1f/%.1f ps, shift setup %.1f/%.1f ps, shift hold %.1f/%.1f ps (slow/fast)" \
   $func_setup_slow $func_setup_fast $func_hold_slow $func_hold_fast \
   $shift_setup_slow $shift_setup_fast $shift_hold_slow $shift_hold_fast]
