@@ -565,3 +565,64 @@ tree worked through it. The section was then fixed.
        root, while the adjustments add or skip a cell
      - The text now says so
      - This document
+
+Outline review
+--------------
+
+Release 1.1 made the core smaller (the plan's core size section). The
+changed section was reviewed against the requirements alone, with the
+cases of utilization, macro channels, pin windows, the bump array and the
+clock budgets worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - Serious
+     - With the array shifted by half a pitch, the outer bumps' 16 um
+       footprints overhang the 162 um die. If only bumps whose whole
+       footprint lies on the die count, two VDD and two VSS bumps are
+       left, and a sheet model gives 26 mV against the 16.8 mV limit
+     - None. A bump feeds the M9 straps under the part of its footprint
+       that lies over the core, as the bump feed points are written. Of the
+       two offsets that the flow writes, the centred array, with every
+       footprint inside, is the worse, and sign-off takes it. Other offsets
+       are O2
+     - Early drop at both offsets (run ``ir-early-sixth``) and sign-off
+       ``ir`` item (run ``signoff-sixth``)
+   * - O2
+     - Major
+     - The two analysed offsets do not bound the drop. A sheet model gave
+       1.6 times the centred drop at an offset of 15 um in both
+       directions, above the limit
+     - The early analysis was run at 18 offsets and read 3.30% at 15 um in
+       both directions. Sign-off's drop check at that offset on the routed
+       database passed at 1.87%, and the integration notes give the
+       analysed alignment. The grid was not changed
+     - Runs ``bump-offsets`` and ``ir-offset-sixth``
+   * - O3
+     - Minor
+     - The section's growth factor (1.20) leaves out the taps, while
+       utilization counts them (9,321 um2 of cells and taps, 1.21 times
+       the synthesised area)
+     - The section now names both bases. The core rounds to the same side
+       with either
+     - This document
+   * - O4
+     - Minor
+     - The margins and clock figures of the plan were measured on the
+       release 1.0 die
+     - The figures now name the run on the new core
+     - Run ``signoff-sixth``
+   * - O5
+     - Minor
+     - The plan gives no pin window lengths, so the pin density on the
+       shorter edges cannot be checked from it
+     - The integration notes give each window's length and pin count
+     - Pin placement at the floorplan (run ``signoff-sixth``)

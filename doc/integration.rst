@@ -1,47 +1,49 @@
 Integration notes
 =================
 
-``xbar`` is a flat hard block of 166.32 x 166.32 um with six 128-bit link
+``xbar`` is a flat hard block of 162.00 x 162.00 um with six 128-bit link
 ports, an AHB-Lite slave, eight scan chains and a power mesh whose M9
 straps are its supply pins. These notes are for you if you place it in the
 SoC's network. The interface specification gives the behaviour at the
 pins, the plan gives the floorplan and clocks, and the power note (Power
 and IR drop) gives the power and drop figures.
 
-The measured figures below come from run ``signoff-fourth``, the release
-run (``make signoff THREADS=8``, commit 3a15676 for the flow stages up to
-the final database and 69902b8 for the ECO round). Its sign-off ended
-SIGNOFF PASS at commit 69902b8 and again at commit c3d972c on the same
-database, where every own check passed too. Each table names its run.
-These notes describe release 1.0, which is the signed-off hand-off. Release
-1.1 keeps the outline, pins and RTL, and its chain (run ``signoff-fifth``)
-is not signed off. Its mean clock arrival at the ``clk`` registers is
-286.4 ps at SS against 283.4 ps, and its hold at FF +2.3 ps against
-+1.1 ps.
+These notes describe release 1.1. Its RTL, testbench, ports and budgets
+are those of release 1.0, but its outline is 4.32 um smaller each way than
+release 1.0's 166.32 um die, and every pin window is placed again relative
+to the new die, so take the pins from this release's LEF abstract. The
+README gives the sign-off status of each release.
+
+The measured figures below come from run ``signoff-sixth``, a full ``make
+signoff THREADS=8`` chain from a fresh clone at commit 46b422c, unless a
+table names another run. The release chain of release 1.1 (run
+``signoff-seventh``, commit e939c4e) repeated its stages up to the ECO
+round with the same stage reports, and differs from it only in the ECO
+round, which also upsized one scan flop for slew.
 
 Outline and area
 ----------------
 
-.. list-table:: Outline (run ``signoff-fourth``)
+.. list-table:: Outline (run ``signoff-sixth``)
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 166.32 x 166.32 um (27,662 um2), aspect ratio 1.0
+     - 162.00 x 162.00 um (26,244 um2), aspect ratio 1.0
    * - Core
-     - 162.00 x 162.00 um (26,244 um2), 2.16 um inside each die edge
+     - 157.68 x 157.68 um (24,863 um2), 2.16 um inside each die edge
    * - Macros
      - 12 ``fakeregfile_128x64``, 3,371 um2, upright (R0 and MY)
    * - Standard cells
-     - 59,331 cells, 9,934 um2, and 130 um2 of taps. Fill and decap
+     - 54,582 cells, 9,178 um2, and 128 um2 of taps. Fill and decap
        excluded
    * - Utilization
-     - 51.19% (cells, taps and macros over the core)
+     - 50.98% (cells, taps and macros over the core)
    * - Routing layers
      - Signals M2 to M7, clocks M5 to M7, M8 and M9 power only
    * - Wire
-     - 506 mm, 674,329 vias
+     - 529 mm, 684,034 vias
 
 The abstract obstructs M1 to M9 over the whole die, so nothing can be
 routed over the block. You connect to the signal pins at the edges and to
@@ -52,29 +54,35 @@ Pins
 
 Each port's pins lie on its own edge, in front of its macro pair. Pins on
 the west and east edges are on M4, those on the north and south edges on
-M5. At ``NUM_VC = 3`` each link port has 270 pins.
+M5. At ``NUM_VC = 3`` each link port has 270 pins. The pin windows are set
+relative to the die, and their lengths below are those on the 162 um die,
+each with the number of pins assigned to it.
 
-.. list-table:: Pins by side (run ``signoff-fourth``)
+.. list-table:: Pins by side (run ``signoff-sixth``)
    :header-rows: 1
 
    * - Side
      - Layer
      - Pins
      - Ports
+     - Windows
    * - West
      - M4
      - 540
      - ``p0_*`` on the upper half, ``p1_*`` on the lower half
+     - Two of 73 um, 270 pins each
    * - East
      - M4
      - 540
      - ``p2_*`` on the upper half, ``p3_*`` on the lower half
+     - Two of 73 um, 270 pins each
    * - North
      - M5
      - 361
      - ``p4_*`` within 24 um of the centre. ``hclk``, ``ahb_*``,
        ``scan_in[7]`` and ``scan_out[7]`` from 26 to 56 um east of the
        centre
+     - 48 um with 270 pins (``p4_*``), 30 um with 91 pins
    * - South
      - M5
      - 307
@@ -82,10 +90,18 @@ M5. At ``NUM_VC = 3`` each link port has 270 pins.
        ``time_base``, ``node_id``, ``rst_n`` and ``scan_en`` from 26 to
        52 um west of the centre. ``scan_in[6:0]`` and ``scan_out[6:0]`` in
        seven strips across the edge
+     - 48 um with 270 pins (``p5_*``), 26 um with 22 pins, seven strips
+       of 4 um with 2 pins each
    * - Supply
      - M9
      - 2
-     - ``VDD`` and ``VSS`` as 30 and 31 straps across the core
+     - ``VDD`` and ``VSS`` as 29 and 30 straps across the core
+     - None
+
+The ``clk`` pin and the scan strip of chain 3 lie inside the ``p5_*``
+window, and the strips of chains 2 and 4 overlap its ends. The strip of
+chain 1 lies inside the window of ``time_base``. In run ``signoff-sixth``
+those two windows hold 276 and 24 pins in all.
 
 Every port has a buffer between its pin and the logic behind it
 (sign-off ``electrical``, item ``port_buffers``).
@@ -106,7 +122,7 @@ its own port registers at that same arrival. The specification caps this
 block's insertion at 350 ps so that it matches the neighbouring switches
 and the memory controller on this clock.
 
-.. list-table:: Clock arrival at the registers (run ``signoff-fourth``)
+.. list-table:: Clock arrival at the registers (run ``signoff-sixth``)
    :header-rows: 1
 
    * - Figure
@@ -114,30 +130,30 @@ and the memory controller on this clock.
      - TT
      - FF
    * - ``clk`` mean arrival (insertion)
-     - 283.4 ps
-     - 218.5 ps
-     - 183.4 ps
+     - 259.0 ps
+     - 196.2 ps
+     - 162.4 ps
    * - ``clk`` port registers, largest offset from the mean
-     - 19.8 ps
-     - 18.2 ps
-     - 16.7 ps
+     - 22.2 ps
+     - 20.4 ps
+     - 19.7 ps
    * - ``hclk`` mean arrival
-     - 108.3 ps
-     - 83.6 ps
-     - 69.6 ps
+     - 98.2 ps
+     - 74.6 ps
+     - 61.1 ps
    * - ``hclk`` port registers, largest offset from the mean
-     - 2.6 ps
-     - 2.2 ps
-     - 2.0 ps
+     - 10.0 ps
+     - 9.5 ps
+     - 9.1 ps
 
-At SS the latest clock sink is reached at 321.6 ps (the project's clock
-insertion check over all 11,976 sinks of both clocks on the final
-database). The earliest ``clk`` sink, a macro write clock, was reached at
-240.0 ps in run ``signoff-third``. Run ``signoff-fourth`` gives no such
-figure, because its check prints only the earliest sink of both clocks (an
-``hclk`` register at 113.3 ps). The port registers must be within 30 ps of
-the mean, and at SS they reach 19.8 ps (``g_port[5].u_input_port.rx_vc_q[1]``,
-late, at 303.2 ps).
+At SS the latest clock sink is reached at 329.4 ps (the project's clock
+insertion check over all 11,976 sinks of both clocks on the final database
+of run ``signoff-sixth``). The earliest sink of both clocks is an ``hclk``
+register at 100.7 ps. The earliest ``clk`` sinks are the read and write
+clocks of a macro (``g_port[1].u_input_port.u_sram_high``), reached at
+220.6 ps on the same database. The port registers must be within 30 ps of
+the mean, and at SS they reach 22.2 ps
+(``g_port[3].u_input_port.rx_flit_q[74]``, early, at 236.9 ps).
 
 Port timing
 -----------
@@ -193,10 +209,12 @@ Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV, and
 ``rst_n`` and ``ahb_hresetn`` are timed as ordinary synchronous inputs.
 Paths between ``clk`` and ``hclk`` stay inside the block, bounded at 1 ns.
 
-In run ``signoff-fourth`` the worst output path had +228.2 ps of setup
-slack at SS (``p5_rx_credit[0]``) and +36.4 ps of hold slack at FF
-(``p2_tx_flit[37]``). Input paths lie within the block's worst setup slack
-of +14.8 ps at SS and hold slack of +1.1 ps at FF.
+In run ``signoff-sixth`` the worst output path had +160.6 ps of setup
+slack at SS (``p4_rx_credit[1]``) and +41.2 ps of hold slack at FF
+(``p1_tx_flit[80]``). The worst input path had +83.9 ps of setup slack at
+SS (``rst_n``) and +14.2 ps of hold slack at FF (``scan_in[4]``). The
+block's worst setup slack, +16.0 ps at SS, and its worst hold slack,
++5.0 ps at FF, are on internal paths.
 
 Resets
 ------
@@ -237,7 +255,7 @@ interrupted write that takes place late or twice, because at the stated
 clocks the access reaches the ``clk`` side before the next ``hclk`` edge.
 Both runs passed, with the slow pass, on the RTL and on the synthesized and
 final netlists in sign-off's ``bench`` and ``gatesim`` checks of run
-``signoff-fourth``.
+``signoff-sixth``.
 
 Links
 -----
@@ -253,7 +271,7 @@ Full scan puts every flip-flop on one of eight chains. Chains 0 to 6 hold
 the ``clk`` flip-flops and chain 7 the ``hclk`` ones. No chain crosses
 between the clocks, and no chain inverts.
 
-.. list-table:: Scan chains (run ``signoff-fourth``)
+.. list-table:: Scan chains (run ``signoff-sixth``)
    :header-rows: 1
 
    * - Chain
@@ -272,31 +290,33 @@ between the clocks, and no chain inverts.
 ``scan_en`` is high for shift and must be held low in functional mode. It
 reaches every scan flip-flop and the test pin of every clock gate, so a
 shift clocks every flip-flop whatever the enables. Its net is buffered
-inside the block (514 buffers in run ``signoff-fourth``). Shift both
+inside the block (513 buffers in run ``signoff-sixth``). Shift both
 ``clk`` and ``hclk`` at up to 100 MHz (10 ns). In mode ``shift`` every
 port, scan pins included, has an outside share of 3.0 ns against its own
 clock.
 
 The project's scan shift simulation on the final netlist shifted 6,857
 cycles through all eight chains and found each at its recorded length and
-without inversion (run ``signoff-fourth``). In mode ``shift`` sign-off gave
-+289.7 ps of setup slack at SS and +1.1 ps of hold slack at FF.
+without inversion (run ``signoff-sixth``). In mode ``shift`` the same run's
+sign-off gave +241.9 ps of setup slack at SS and +5.0 ps of hold slack at
+FF.
 
 Power grid
 ----------
 
-The block's VDD and VSS pins are its M9 straps, 1.6 um wide, 30 of VDD and
-31 of VSS at 5.464 um pitch, each running the height of the core. The grid
-below them reaches M1 through straps on M8, M7, M6 and M5, so you connect
-only on M9. The power note gives the strap sizes of every layer.
+The block's VDD and VSS pins are its M9 straps, 1.6 um wide, 29 of VDD and
+30 of VSS at 5.248 um pitch, each running the height of the core (run
+``signoff-sixth``). The grid below them reaches M1 through straps on M8,
+M7, M6 and M5, so you connect only on M9. The power note gives the strap
+sizes of every layer.
 
 The block's drop was judged with one bump array at 50 um pitch over the
 die, VDD and VSS bumps alternating in both directions, a VDD bump at the
 die centre and each bump feeding the M9 straps of its net under a 16 um
-square. At full load the block draws 62.7 mW at TT (an estimate, because
-the macros count 3 mW each), 89.6 mA on each rail (run ``signoff-fourth``).
+square. At full load the block draws 60.9 mW at TT (an estimate, because
+the macros count 3 mW each), 87.1 mA on each rail (run ``signoff-sixth``).
 
-.. list-table:: Static drop inside the block (run ``signoff-fourth``)
+.. list-table:: Static drop inside the block (run ``signoff-sixth``)
    :header-rows: 1
 
    * - Rail
@@ -304,19 +324,27 @@ the macros count 3 mW each), 89.6 mA on each rail (run ``signoff-fourth``).
      - 1.25 x full load (scaled)
      - Left for the levels above within 21 mV (from the scaled figure)
    * - VDD
-     - 11.43 mV
-     - 14.29 mV
-     - 6.71 mV
+     - 8.17 mV
+     - 10.21 mV
+     - 10.79 mV
    * - VSS
-     - 9.74 mV
-     - 12.17 mV
-     - 8.83 mV
+     - 8.33 mV
+     - 10.42 mV
+     - 10.58 mV
 
 The specification's limit of 3% of 0.7 V at 1.25 times full load covers
 the whole path from the bump, and drops of the levels add. Your package and
-the bumps' own resistance must therefore fit in what is left. If your bump
-array lands at another offset, the early analysis at the shifted offset
-gave a lower drop than the centred one, but sign-off was not run there.
+the bumps' own resistance must therefore fit in what is left.
+
+The drop was judged at sign-off with the bump array aligned so that a VDD
+bump sits at the die centre. The early analysis, which spreads the load as
+at the floorplan, was also run at 18 other offsets and read the most,
+3.30% of 0.7 V, with the array 15 um off in both directions (run
+``bump-offsets``). Sign-off's drop check at that offset on the routed
+database gave 1.87% on VSS (13.1 mV) and 1.40% on VDD (run
+``ir-offset-sixth``), within the limit, with 4.6 mV left at 1.25 times full
+load. The offsets were taken in steps of 5 um along the axes and the
+diagonal only, so analyse the drop again if your array lands elsewhere.
 
 Hand-off views
 --------------
@@ -364,23 +392,23 @@ The read-back step (``make handoff-readback``) reads the LEF with OpenROAD
 and each Liberty view with OpenSTA, checks that the Liberty pins match the
 LEF pins, and times the block as a cell against ``views/xbar_nodrive.sdc``
 at each corner. It checks only that the netlist, SPEF and SDC files exist
-and are not empty. Run ``signoff-fourth`` printed these read-back
+and are not empty. Run ``signoff-sixth`` printed these read-back
 results (the setup and hold slacks are those of the block timed as a cell
 against ``views/xbar_nodrive.sdc``)::
 
-    readback: LEF macro xbar BLOCK, 166.320 x 166.320 um, 1748 signal pins, 2 supply pins, 1807 pin shapes, 13 obstructions
+    readback: LEF macro xbar BLOCK, 162.000 x 162.000 um, 1748 signal pins, 2 supply pins, 1807 pin shapes, 13 obstructions
     readback: PASS  LEF abstract
     readback: Liberty xbar_SS, 1 cell xbar, 1750 pins, 2633 arc sets, 5266 arcs
     readback:   pins match the 1750 of the LEF abstract
     readback:   clocks clk hclk
-    readback:   setup slack 205.0 ps
-    readback:   hold slack 67.7 ps
+    readback:   setup slack 168.8 ps
+    readback:   hold slack 75.5 ps
     readback: PASS  Liberty SS
-    readback:   setup slack 302.4 ps
-    readback:   hold slack 47.3 ps
+    readback:   setup slack 291.4 ps
+    readback:   hold slack 51.5 ps
     readback: PASS  Liberty TT
-    readback:   setup slack 347.3 ps
-    readback:   hold slack 33.7 ps
+    readback:   setup slack 364.9 ps
+    readback:   hold slack 34.1 ps
     readback: PASS  Liberty FF
     readback: 4 passed, 0 failed
 

@@ -343,9 +343,11 @@ script sizes the core from the synthesised area times a growth factor, at
 The factor was 1.33 in release 1.0, where the routed area came out at 1.29
 times the synthesised area. Release 1.1 rebuilt the clock branches and
 grouped the scan chains by clock gate, which took 743 um2 of clock and hold
-buffers out (run ``signoff-fifth``: 9,191 um2, 1.20 times the synthesised
-area). On the release 1.0 core that left 48.36%, so release 1.1 sizes the
-core with the measured factor of 1.20.
+buffers out (run ``signoff-fifth``: 9,191 um2 of cells, 1.20 times the
+synthesised area, and 130 um2 of taps). On the release 1.0 core that left
+48.36%, so release 1.1 sizes the core with the measured factor of 1.20.
+The factor leaves out the taps, which the floorplan adds after sizing. With
+them (1.21) the core rounds to the same side.
 
 .. list-table:: Core size
    :header-rows: 1
@@ -398,8 +400,10 @@ bumps alternating in both directions, so each rail's bumps form a
 checkerboard with 71 um between nearest neighbours. Each bump is modelled
 as feed points on the M9 straps under a 16 um footprint. The early
 analysis solves two offsets of the array against the die, and sign-off
-takes the worse. On the 166.32 um die that is the centred array, with five
-VDD and four VSS bumps.
+takes the worse. On the 162 um die, as on the 166.32 um die of release
+1.0, that is the centred array, with five VDD and four VSS bumps. A bump
+whose footprint overhangs the die feeds the straps under the part that lies
+over the core.
 
 Static drop is linear in current, so the specification's 3% of 0.7 V at
 1.25 times full load is 2.4% (16.8 mV) at full load, which is the limit

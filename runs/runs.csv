@@ -80,3 +80,10 @@ chain-fifth-a,2026-12-21,c31a7d6,signoff,,,,,,,,"stopped in synthesis after 6 mi
 ci-fifth,2026-12-21,741518a,ci,,,,,,,,"make ci THREADS=4 CI_BENCH_THREADS=3 in a fresh clone with an empty HOME: 8 steps passed in 1,139 s, beside the release chain"
 signoff-fifth-open,2026-12-21,964e1d9,signoff,0.011503,0.0,0.002317,0,0,54666,9191,"sign-off again on the signoff-fifth build with the utilization goal pending: SIGNOFF OPEN, 28 checks pass (record included), goals open; see release-1.1.rst"
 ci-fifth-b,2026-12-21,f563540,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: 8 steps passed in 1,167 s"
+ir-early-sixth,2026-12-21,46b422c,ir_early,,,,,,,,"157.68 um core: centred VDD 1.46% VSS 2.08%, shifted VDD 1.64% VSS 1.78%, worst 2.08% against 2.4%; bump feed points generated again"
+ci-sixth,2026-12-21,46b422c,ci,,,,,,,,"make ci THREADS=4 CI_BENCH_THREADS=3 in a fresh clone with an empty HOME, beside the chain: 8 steps passed in 1,583 s; placed utilization 48.9% on the 157.68 um core"
+bump-offsets,2026-12-21,46b422c,ir_early,,,,,,,,"early drop at 18 bump array offsets: worst 3.30% on VSS at 15 um in both directions, 2.08% centred; see bump-offsets.rst"
+grt-sixth,2026-12-21,46b422c,grt,0.02007,0.0,0.00503,0,,,,"157.68 um core: 42 hold buffers, wire 642,207 um, no overflow on any layer"
+signoff-sixth,2026-12-21,46b422c,signoff,0.015991,0.0,0.005012,0,0,54582,9178,"one uninterrupted make signoff THREADS=8 from a fresh clone beside the lock, 157.68 um core: SIGNOFF FAIL, 27 checks pass, electrical fails on one pin (p5_tx_valid SI 323 ps against 320 ps at SS); utilization 50.98%, clock power 5.092 mW, every own check passed; see release-1.1.rst"
+ir-offset-sixth,2026-12-21,46b422c,ir,,,,,,,,"sign-off ir on the signoff-sixth database with the bump array 15 um off in both directions: VDD 1.40%, VSS 1.87% of 0.7 V; see bump-offsets.rst"
+eco-upsize-trial,2026-12-21,e939c4e,eco,0.015991,0.0,0.00501,0,,,,"copy of the signoff-sixth build, final stage again at 6 threads, ECO round with driver upsizing: SDFHx1 to SDFHx2 for p5_tx_valid SI, 81 hold cells, 167 nets routed in 1 attempt; sign-off electrical 13 of 13 and slack 36 of 36 passed"
