@@ -480,13 +480,15 @@ the gates by a chain of delay buffers.
 The insertion budget below is taken from the clock tree stage on the
 placement estimate at SS, after the adjustments and before hold repair.
 Routing moves it either way. In release 1.0 the routed and extracted tree
-came out below its estimate (largest 321.6 against 325.8 ps), and in the
-trial chain of release 1.1 above it (largest 342.9 against 338.9 ps, run
-``timing-fifth-trial``), which leaves 7 ps to the specification's 350 ps.
-The largest gate clock pin, 309 ps, belongs to one gate whose registers
-arrive at 338 ps.
+came out below its estimate (largest 321.6 against 325.8 ps). Release 1.1
+came out above it, by 4.0 ps on the 162 um core (largest 342.9 against
+338.9 ps, run ``timing-fifth-trial``) and by 14.3 ps on the 157.68 um
+core (largest 329.4 against 315.1 ps, run ``signoff-sixth``), which leaves
+20.6 ps to the specification's 350 ps. The segments below are those of the
+trial chain on the 162 um core, where the largest gate clock pin, 309 ps,
+belongs to one gate whose registers arrive at 338 ps.
 
-.. list-table:: Insertion budget at SS, ``clk`` registers
+.. list-table:: Insertion budget at SS, ``clk`` registers (run ``cts-fifth-trial``, 162 um core)
    :header-rows: 1
 
    * - Segment
@@ -527,42 +529,42 @@ In idle, the root tree, the clock pins of the gates and the ungated branch
 toggle in every cycle, and a gated branch toggles only in the cycles in
 which its gate is open.
 
-.. list-table:: Clock tree as built (trial chain of release 1.1)
+.. list-table:: Clock tree as built (release 1.1, run ``signoff-sixth``)
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
    * - Leaf buffers below the register gates
-     - 684 (384 BUFx6f, 74 BUFx8, 11 BUFx12, 35 BUFx4, 10 BUFx3, 170 BUFx2)
-     - ``cts-fifth-trial``
+     - 684 (370 BUFx6f, 68 BUFx8, 20 BUFx12, 48 BUFx4, 7 BUFx3, 171 BUFx2)
+     - ``signoff-sixth``
    * - Register gates sized up
      - 3 ICGx3, 6 ICGx4
-     - ``cts-fifth-trial``
+     - ``signoff-sixth``
    * - Delay buffers removed, far-sink buffers added, gates delayed
-     - 1, 14, 8
-     - ``cts-fifth-trial``
+     - 1, 12, 9
+     - ``signoff-sixth``
    * - Register mean and largest arrival, SS, placement estimate
-     - 300.2 ps, 338.9 ps
-     - ``cts-fifth-trial``
+     - 278.9 ps, 315.1 ps
+     - ``signoff-sixth``
    * - Largest arrival at a clock sink, SS, routed
-     - 342.9 ps over 11,976 sinks of both clocks
-     - ``insertion-fifth-trial``
+     - 329.4 ps over 11,976 sinks of both clocks
+     - ``signoff-sixth``
    * - ``clk`` port registers from the mean, SS, routed
-     - 23.0 ps (input), 19.9 ps (output)
-     - ``insertion-fifth-trial``
+     - 27.9 ps (input), 23.1 ps (output)
+     - ``signoff-sixth``
    * - ``clk`` port registers from the mean, SS, sign-off
-     - 22.0 ps (goal 30 ps)
-     - ``timing-fifth-trial``
+     - 22.2 ps (goal 30 ps)
+     - ``signoff-sixth``
    * - Mean arrival at the ``clk`` registers, SS, sign-off
-     - 286.4 ps
-     - ``timing-fifth-trial``
+     - 259.0 ps
+     - ``signoff-sixth``
    * - Clock slew at TT, sign-off
-     - 51.4 ps, 0 of 11,952 pins over (limit 60 ps)
-     - ``timing-fifth-trial``
+     - 52.6 ps, 0 of 11,952 pins over (limit 60 ps)
+     - ``signoff-sixth``
    * - Clock network power at full load
-     - 5.249 mW (release 1.0: 11.094 mW)
-     - ``power-fifth-trial``
+     - 5.092 mW (release 1.0: 11.094 mW)
+     - ``signoff-sixth``
 
 Hold repair follows the tree. The ``hclk`` flops form a chain of their
 own. The ``clk`` chains are stitched so that the flops of one clock gate

@@ -11,10 +11,10 @@ the M9 straps.
 
 Two databases are compared on this page. Release 1.0 is the final database
 of run ``signoff-fourth`` (commit c3d972c), measured again with the
-full-load window in run ``power-window-1.0``. Release 1.1 is the database
-of the trial chain with the rebuilt gated branches (runs
-``cts-fifth-trial`` to ``eco-fifth-trial``, measured in run
-``power-fifth-trial``). Sections that give only one run say so.
+full-load window in run ``power-window-1.0``. Release 1.1 is the final
+database of run ``signoff-sixth`` (commit 46b422c), a full ``make signoff``
+chain with the rebuilt gated branches on the 157.68 um core in the 162 um
+die. Sections that give only one run say so.
 
 Workloads
 ---------
@@ -85,46 +85,46 @@ each holds its own leakage.
      - Partial, 1.1
    * - Clock network
      - 11.094
-     - 5.249
+     - 5.092
      - 2.535
-     - 2.300
+     - 2.148
      - 3.491
-     - 2.632
+     - 2.478
    * - Sequential
      - 8.528
-     - 8.572
+     - 8.570
      - 0.354
      - 0.354
      - 1.311
-     - 1.316
+     - 1.320
    * - Combinational
      - 8.504
-     - 8.569
+     - 8.629
      - 0.233
-     - 0.233
+     - 0.235
      - 1.899
-     - 1.901
+     - 1.929
    * - Standard cells in all
      - 28.126
-     - 22.389
+     - 22.292
      - 3.122
-     - 2.887
+     - 2.737
      - 6.701
-     - 5.850
+     - 5.727
    * - Macros (estimate)
      - 38.620
-     - 38.634
+     - 38.648
      - 37.547
      - 37.547
      - 37.641
-     - 37.642
+     - 37.644
    * - Total
      - 66.746
-     - 61.023
+     - 60.940
      - 40.669
-     - 40.434
+     - 40.284
      - 44.342
-     - 43.492
+     - 43.371
 
 The specification sets the idle budget on standard-cell power, and the
 partial-load budget is measured the same way. ``make own-power-ratios``
@@ -141,11 +141,11 @@ than idle, so both ratios rose, and both stay within their limits.
      - Limit
    * - Idle
      - 11.10%
-     - 12.90%
+     - 12.28%
      - 15%
    * - Partial load
      - 23.82%
-     - 26.13%
+     - 25.69%
      - 40%
 
 Clock network
@@ -170,32 +170,32 @@ hang.
      - Idle, 1.1
    * - Root tree to the gates
      - 112
-     - 104
+     - 89
      - 1.333
-     - 1.289
+     - 1.145
      - 1.333
-     - 1.289
+     - 1.145
    * - Register-bank clock gates
      - 281
      - 281
      - 0.361
-     - 0.523
+     - 0.539
      - 0.200
-     - 0.194
+     - 0.205
    * - Gated branches
      - 3,059
      - 679
      - 8.241
-     - 2.323
+     - 2.314
      - 0.163
      - 0.023
    * - Ungated branch
      - 86
-     - 73
+     - 70
      - 0.795
-     - 0.753
+     - 0.733
      - 0.795
-     - 0.753
+     - 0.733
    * - Macro clock gates
      - 24
      - 24
@@ -212,11 +212,11 @@ hang.
      - 0.025
    * - Sum, equal to ``clock_power_mw``
      - 3,596
-     - 1,178
+     - 1,160
      - 11.094
-     - 5.249
+     - 5.092
      - 2.535
-     - 2.300
+     - 2.148
 
 The gated branches of release 1.0 held 1,956 BUFx12 tree buffers and 1,103
 dummy loads. Those of release 1.1 hold 679 leaf buffers, most of them
@@ -287,7 +287,7 @@ edges that reach it while every gate is open in reset.
 
 Those shares are over the whole run. Over the window, the busiest macro
 clock runs in 100% of the cycles at full load and 50.0% under partial load
-(runs ``power-window-1.0`` and ``power-fifth-trial``). Under partial load
+(runs ``power-window-1.0`` and ``signoff-sixth``). Under partial load
 the macros of port 4 stay off, because port 4 only sends. The buffer of a port is on its input side.
 
 The testbench checks the same property at the macro pins. Its macro model
@@ -402,17 +402,17 @@ sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
      - 4.42 mV
      - 13.98 mV (2.00%)
      - 21 mV (3%)
-   * - VDD, 1.1 (run ``ir-fifth-trial``)
-     - 61.0 mW
-     - 11.17 mV (1.596%)
-     - 2.28 mV
-     - 13.97 mV (2.00%)
+   * - VDD, 1.1 (run ``signoff-sixth``)
+     - 60.9 mW
+     - 8.17 mV (1.167%)
+     - 2.49 mV
+     - 10.21 mV (1.46%)
      - 21 mV (3%)
    * - VSS, 1.1
-     - 61.0 mW
-     - 11.61 mV (1.659%)
-     - 4.02 mV
-     - 14.51 mV (2.07%)
+     - 60.9 mW
+     - 8.33 mV (1.191%)
+     - 3.79 mV
+     - 10.42 mV (1.49%)
      - 21 mV (3%)
 
 Averaged over the whole run, as release 1.0 was signed off (run
@@ -421,18 +421,27 @@ on VSS.
 
 ``make own-ir-drop`` (``scripts/ir_drop.py``) reads both rails from the
 sign-off report and holds each to 2.4% of 0.7 V. It passed in run
-``signoff-fourth`` with 11.40 mV and 9.74 mV. It reads the drop from the
-text of sign-off's items, which gives three digits (11.4 mV), so its VDD
-figure is below the 11.43 mV in the table.
+``signoff-fourth`` with 11.40 mV and 9.74 mV, and in run ``signoff-sixth``
+with 8.17 mV and 8.33 mV. It reads the drop from the text of sign-off's
+items, which gives three digits (11.4 mV), so its VDD figure for release
+1.0 is below the 11.43 mV in the table.
 
 In run ``signoff-fourth`` the worst drop of both rails lay at the north
 edge, in port 4's ``u_sram_high`` read clock gate at (73.9, 162.8) um for
-VDD and (73.9, 162.5) um for VSS. In run ``ir-fifth-trial`` the VDD worst
-is at the same gate, and the VSS worst at port 4's ``u_sram_low`` write
-clock gate at (92.4, 162.5) um. Every VDD point within 90% of the worst lies on
-the north edge between x = 73 and 93 um, between the two macros of port 4,
-about 50 um from the nearest VDD bump. The south edge centre, between the
-macros of port 5, reaches 9.9 mV. These places were read from sign-off's
+VDD and (73.9, 162.5) um for VSS. Every VDD point within 90% of the worst
+lies on the north edge between x = 73 and 93 um, between the two macros of
+port 4, about 50 um from the nearest VDD bump. The south edge centre,
+between the macros of port 5, reaches 9.9 mV.
+
+In run ``signoff-sixth`` the VDD worst lies at the south edge, in the leaf
+buffer ``clkleaf_679`` at (71.4, 6.2) um, and the VSS worst in port 1's
+``u_sram_high`` read clock gate at (17.4, 57.2) um on the west side. Of the
+61 VDD points within 90% of the worst, 54 lie on the south edge between
+x = 71 and 83 um, between the two macros of port 5, about 47 um from the
+nearest VDD bump, and the other 7 at port 1's read clock gate. The north
+edge centre, between the macros of port 4, reaches 7.24 mV. The VSS points
+within 90% of the worst lie on the west and east sides, beside the macros
+of ports 0 to 3. These places were read from sign-off's
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The run writes no
 picture of the drop map, and none is kept in the repository.
 
@@ -452,7 +461,11 @@ The flow's early analysis (``make ir-early``) spreads 61 mW over the power
 grid database, 3 mW to each macro and 25 mW over the cells by area, and
 solves both offsets. The centred array is the worse one, so the sign-off
 configuration takes its feed points. Sign-off was not run at the shifted
-offset.
+offset. The bump offset record (``runs/bump-offsets.rst``) moves the array
+of release 1.1 to 18 offsets, where the early drop peaked at 3.30% with the
+array 15 um off in both directions (run ``bump-offsets``), and sign-off's
+drop check at that offset gave 1.87% on VSS and 1.40% on VDD (run
+``ir-offset-sixth``).
 
 .. list-table:: Early drop at both offsets, full load (run ``signoff-fourth``)
    :header-rows: 1
@@ -573,7 +586,10 @@ The sizes follow from these choices:
   deck's cut spacing.
 
 M9 ends up with 30 VDD and 31 VSS straps over the 162 um core, and these
-are the supply pins of the block's abstract.
+are the supply pins of the block's abstract. On the 157.68 um core of
+release 1.1 the same rule gives an M9 and M7 pitch of 5.248 um and an M8
+pitch of 5.631 um, and M9 holds 29 VDD and 30 VSS straps (run
+``signoff-sixth``).
 
 Not measured
 ------------
@@ -582,3 +598,5 @@ The following figures were not measured in run ``signoff-fourth``: the
 power of the full-load measurement window alone, glitch power, the drop at
 the shifted bump offset in sign-off, the drop at 1.25 times full load from
 a direct run, the current through each bump, and a drop map picture.
+Run ``signoff-sixth`` measured the window itself and left the other
+figures unmeasured too.
