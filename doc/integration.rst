@@ -419,10 +419,8 @@ built on them are estimates.
 Open items
 ----------
 
-The two clock misses of the run before, clock slew at TT and the port
-register skew, are closed. Since commit 3a15676 the flow adjusts the clock
-tree after it is built, and in run ``signoff-fourth`` sign-off measured a
-largest clock slew of 34.1 ps at TT, with none of the 11,952 clock pins over
-60 ps, and the ``clk`` port registers within 19.8 ps of the mean arrival at
-SS, against 30 ps. Neither changed a pin or a budget above. The design
-review lists every finding that is still open.
+The block meets its drop limit at the two bump array offsets that sign-off
+and the bump offset record analysed, and the other offsets were not run.
+Hold at FF is met with 5.0 ps to spare in run ``signoff-sixth``, which is
+the ECO round's own margin, so a top-level flat timing run may read a few
+ps less. The design review lists every finding that is still open.
