@@ -79,3 +79,20 @@ receive banks about 930 against about 770. The mean register arrival is
 the same as before (300 against 303 ps at the clock tree stage), so the
 rise comes from how the arrivals spread within and between the rebuilt
 branches, which was not traced path by path. Neither group was worked on.
+
+On the 157.68 um core
+---------------------
+
+``make own-hold-census`` on the final database of run ``signoff-sixth``
+counted 1,966 hold buffers, all HB4xp67::
+
+    stage          functional   through logic   scan shift   shift and functional   shift from port    all
+    CTS                  1662              48          100                     20                13   1843
+    global route            1               0           41                      0                 0     42
+    ECO                    47              10           24                      0                 0     81
+    all                  1710              58          165                     20                13   1966
+
+589 of the 11,944 ``Q`` to ``SI`` hops cross from one clock gate's group
+to another (4.9%). Input ports into the receive banks and register paths
+into the macros still take most of the functional buffers, as on the
+162 um core.
