@@ -592,79 +592,77 @@ Margins
 -------
 
 The table holds each limit against the design as built, at the corner
-where it binds. The figures come from run ``signoff-fourth``.
+where it binds. Release 1.0 is run ``signoff-fourth`` on the 166.32 um die
+(its idle and partial ratios over the whole run), and release 1.1 is run
+``signoff-seventh`` on the 162 um die (over the full-load window).
 
-.. list-table:: Limits and margins (run ``signoff-fourth``)
+.. list-table:: Limits and as built (runs ``signoff-fourth`` and ``signoff-seventh``)
    :header-rows: 1
 
    * - Item
      - Limit
-     - As built
-     - Margin
+     - Release 1.0
+     - Release 1.1
    * - Setup at SS, after the ECO round
      - 0 ps
      - +14.8 ps
-     - 14.8 ps
+     - +16.0 ps
    * - Setup at SS, final database before the ECO round
      - 0 ps
      - +14.1 ps, TNS 0
-     - 14.1 ps
+     - +16.0 ps, TNS 0
    * - Hold at FF
      - 0 ps
      - +1.1 ps
-     - 1.1 ps
+     - +5.0 ps
    * - Largest clock insertion at SS
      - 350 ps
      - 321.6 ps
-     - 28.4 ps
+     - 329.4 ps
    * - Port registers from the mean arrival, SS
      - 30 ps
      - 19.8 ps
-     - 10.2 ps
+     - 22.2 ps
    * - Clock slew at TT
      - 60 ps
      - 34.1 ps, 0 pins over
-     - 25.9 ps
+     - 52.6 ps, 0 pins over
    * - Head latency
      - 9 cycles
      - 6 cycles
-     - 3 cycles
+     - 6 cycles
    * - Throughput per output
      - 100%
      - 100%
-     - met
+     - 100%
    * - Utilization
      - 50% to 52%
      - 51.19%
-     - 0.81 points
+     - 50.98%
    * - Aspect ratio
      - 1.2
      - 1.0
-     - met
+     - 1.0
    * - SLVT cells
      - 35%
      - 6.09%
-     - 28.9 points
+     - 2.83%
    * - Gated flip-flops
      - at least 92%
      - 97.73%
-     - 5.7 points
+     - 97.73%
    * - Idle standard-cell power
      - 15% of full load
      - 13.49%
-     - 1.5 points
+     - 12.28%
    * - Partial-load standard-cell power
      - 40% of full load
      - 27.82%
-     - 12.2 points
-   * - Static drop, full load, worst rail (VDD)
+     - 25.69%
+   * - Static drop, full load, worst rail
      - 2.4% (16.8 mV)
-     - 1.63% (11.43 mV)
-     - 5.4 mV
-   * - Static drop, 1.25 x full load, VDD (scaled)
-     - 3% (21 mV)
-     - 2.04% (14.29 mV)
-     - 6.7 mV
+     - 1.63% (11.43 mV, VDD)
+     - 1.19% (8.33 mV, VSS)
 
 The allocator loop was planned at 810 ps of 1,067. In run ``signoff-third``
 the worst path of the final database before the ECO round started at an

@@ -13,17 +13,18 @@ port (`NUM_VC = 3`).
 
 ## Status
 
-Release 1.0 is signed off at commit c3d972c. Run `signoff-fourth`
-([runs/release-1.0.rst](runs/release-1.0.rst)) built it with `make signoff`
-in a fresh clone with an empty build folder: every stage to a routed,
-filled and streamed GDS, the hand-off views with their read-back, the full
-`signoff` in both modes (`func`, `shift`) at every corner, the idle and
-partial power runs and the project's own checks. The verdict was SIGNOFF
-PASS with 27 checks passing, every own check passed, and `signoff run
-signoff/xbar.toml --release` on the same build gave SIGNOFF PASS with 28
-checks passing. The ECO round stopped twice and the own checks once during
-that chain, and each stop was fixed in a commit and resumed in the same
-clone, as the release record lists.
+Release 1.1 is signed off at commit e939c4e. Run `signoff-seventh`
+([runs/release-1.1.rst](runs/release-1.1.rst)) built it with one
+uninterrupted `make signoff THREADS=8` in a fresh clone with an empty build
+folder and an empty HOME, beside the locked copy of the limits and the
+testbench: every stage to a routed, filled and streamed GDS, the hand-off
+views with their read-back, the full `signoff` in both modes (`func`,
+`shift`) at every corner, the idle and partial power runs and the
+project's own checks. The verdict was SIGNOFF PASS with 28 checks passing,
+`lock` among them, every own check passed, and `signoff run
+signoff/xbar.toml --release` on the same build gave SIGNOFF PASS with 29 checks passing (run `release-1.1`).
+Clock network power at full load fell from 11.09 mW in release 1.0 to
+5.092 mW.
 
 Release 1.1 recovers standard-cell power in the clock network and measures
 power over the 1,920 cycles of full load that the workload run holds. The
@@ -32,61 +33,60 @@ clock tree is rebuilt as one level of sized leaf buffers, without dummy
 loads ([runs/clock-power.rst](runs/clock-power.rst)), the scan chains are
 stitched through one clock gate's flops at a time
 ([runs/hold-buffers.rst](runs/hold-buffers.rst)), and the ECO round routes
-only the nets that it changed ([runs/eco-round.rst](runs/eco-round.rst)).
+only the nets that it changed ([runs/eco-round.rst](runs/eco-round.rst))
+and upsizes the driver of any pin over its slew or load limit. With fewer
+clock and hold buffers the same logic filled 48.36% of release 1.0's core
+(run `signoff-fifth`), so release 1.1 sizes the core from the measured
+growth: a 157.68 um core in a 162.00 um die (the plan's core size section,
+reviewed as O1 to O5 in the design review). The pin windows keep their
+places relative to the die, so the SoC must take the pins from release
+1.1's LEF abstract.
 
-Release 1.1 is not signed off. Run `signoff-fifth`
-([runs/release-1.1.rst](runs/release-1.1.rst)) was one uninterrupted
-`make signoff THREADS=8` from a fresh clone at commit e99600f, beside the
-locked copy of the limits and testbench. Its sign-off passed 27 checks,
-`lock` among them, and failed one goal: routed utilization is 48.36%
-against at least 50%, because the same logic with fewer clock and hold
-buffers fills less of the core that was fixed at RTL freeze. That goal is
-now listed in `signoff/pending`, and sign-off on the same build then read
-SIGNOFF OPEN with 28 checks passing (run `signoff-fifth-open`).
-`signoff run --release`, which allows nothing open, was not run. Clock
-network power at full load fell from 11.09 to 5.25 mW.
+Release 1.0 is signed off at commit c3d972c on the 166.32 um die. Run
+`signoff-fourth` ([runs/release-1.0.rst](runs/release-1.0.rst)) gave
+SIGNOFF PASS with 27 checks passing, and `signoff run signoff/xbar.toml
+--release` on the same build SIGNOFF PASS with 28. That chain was resumed
+three times after fixes, as its record lists.
 
 The RTL is frozen at commit 7ebaf66 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
-The outline that the first routed run on it fixed is a 166.32 x 166.32 um
-die with a 162 x 162 um core. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Targets
 
 Release 1.0 is run `signoff-fourth` at commit c3d972c, with its power and
 drop measured again over the full-load window in run `power-window-1.0`.
-Release 1.1 is run `signoff-fifth` at commit e99600f, with its sign-off,
-its idle and partial power runs and its own checks. Its stages gave the
-same database as the trial chain before it.
+Release 1.1 is run `signoff-seventh` at commit e939c4e, with its sign-off,
+its idle and partial power runs and its own checks.
 
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +11.5 ps at SS, hold +2.3 ps at FF, both modes |
+| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes |
 | Throughput per output | 100% | 100% | 100% |
 | Head latency | at most 9 cycles | 6 cycles | 6 cycles |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,666 after the tree, repair and ECO |
-| Utilization | 52% | 51.19% | 48.36%, under the 50% goal (pending) |
-| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | same outline |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.87% of 54,666 cells (own check) |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO |
+| Utilization | 52% | 51.19% | 50.98% |
+| Outline | at most 1.2:1, die at most 27,663 um2 | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) |
 | Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 342.9 ps at SS over 11,976 sinks (own check), mean 286.4 ps (sign-off) |
-| Port register skew | within 30 ps of the mean | 19.8 ps | 22.0 ps |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 51.4 ps, 0 of 11,952 pins over |
-| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.249 mW |
-| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,981 (own check) |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) |
+| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over |
+| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) |
 | DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations |
 | RTL comparison, equivalence, gate-level simulation | pass | pass | pass |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.596% VDD, 1.659% VSS |
-| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 61.02 mW, 38.63 mW in the macros (estimate) |
-| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.90% (2.89 of 22.39 mW), no macro clocked |
-| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 26.13% (5.85 mW), only port 0's macros clocked |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) |
+| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) |
+| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked |
+| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked |
 | Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
-main figures of run `signoff-fifth`, written by `signoff run --record`, and
-the next run's record check compares with it.
+main figures of run `signoff-seventh`, written by `signoff run --record`,
+and the next run's record check compares with it.
 
 ## What is open
 
@@ -94,38 +94,41 @@ the next run's record check compares with it.
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
   enforces ([runs/mutants.rst](runs/mutants.rst)).
-- Release 1.1 is not signed off. Its routed utilization, 48.36%, is under
-  the 50% goal, because the outline stayed as fixed at RTL freeze while the
-  clock and hold buffers shrank. The goal stands in `signoff/pending`, and
-  a smaller core would need a new floorplan
-  ([runs/release-1.1.rst](runs/release-1.1.rst)).
-- Hold at FF is met with 2.3 ps to spare in release 1.1 (1.1 ps in
-  release 1.0), below the 5 ps margin that the ECO round
-  repairs to. The round judges its repair on the final stage's extraction
-  with the new nets estimated, and the routed result reads less
+- Hold at FF is met with +5.0 ps to spare in release 1.1, at the 5 ps
+  margin that the ECO round repairs to. The round judges its repair on the
+  final stage's extraction with the new nets estimated
   ([runs/eco-round.rst](runs/eco-round.rst)).
-- Clock insertion in release 1.1 is 342.9 ps at its
-  largest, 7 ps within the 350 ps cap. Routing put it 4 ps above the clock
-  tree stage's estimate, and the late-sink lift acts only above 340 ps.
+- The drop was signed off with a VDD bump at the die centre. The early
+  analysis at 18 other offsets peaked at 3.30% with the array 15 um off in
+  both directions, where sign-off's drop check then read 1.87%. Offsets off
+  the axes and the diagonal were not run
+  ([runs/bump-offsets.rst](runs/bump-offsets.rst)).
 - The ECO round's incremental route stopped with DRT-1231 on the release
   1.0 database at an untouched scan input across a gcell line. The cause
   is not removed, and the round falls back to routing every signal net
   again on such a stop ([runs/eco-round.rst](runs/eco-round.rst)).
+- A scan hop of 86 um from an ungated allocator flop to `p5_tx_valid`
+  read 323 ps of slew against 320 ps once routed (run `signoff-sixth`).
+  The ECO round now upsizes such a driver, but the stitcher still makes
+  long hops between the gate groups, and the stages' 10% slew margin on
+  estimated wires did not cover this one.
 - The ungated registers keep the tree builder's branch with its delay
   chain, and the launching and capturing branches were not given more
   common path. A rebuild of the ungated branch failed on slew and
   insertion ([runs/clock-power.rst](runs/clock-power.rst)).
-- Functional hold buffers rose from 1,189 to 1,819, on the input ports and
-  the register paths into the macros, while those on shift paths fell from
-  3,054 to 162 ([runs/hold-buffers.rst](runs/hold-buffers.rst)).
+- Functional hold buffers rose from 1,189 in release 1.0 to about 1,700,
+  on the input ports and the register paths into the macros, while those
+  on shift paths fell from 3,054 to under 200
+  ([runs/hold-buffers.rst](runs/hold-buffers.rst)).
 - Paths and power through the macros rest on the kit's typical-only view of
   `fakeregfile_128x64` and a 3 mW estimate a macro, so they are estimates.
 - The locked limits set the planned size at 96,000 cells, twice the
-  specification's 48,000. The table above measures the cell count against
-  48,000.
-- `lock` is N/A in a clone that has no locked copy beside it. Run
-  `signoff-fifth` ran beside one, and `lock` passed there, as it does in
-  the working checkout.
+  specification's 48,000, and their outline note still names the 166.32 um
+  die, while their die area limit of 27,663 um2 holds for both outlines.
+  The table above measures the cell count against 48,000.
+- `lock` is N/A in a clone that has no locked copy beside it. The release
+  chains ran beside one, and `lock` passed there, as it does in the
+  working checkout.
 
 The block is flat, so flat timing across a hierarchy of hardened blocks
 does not apply.
@@ -166,6 +169,6 @@ counts as signed off.
 | `make signoff` | Every stage from a clean checkout, then the full sign-off run, the idle and partial power runs and the own checks |
 
 `THREADS` (default 8) sets the thread count of every flow stage and of `make bench-ci`, and runs
-repeat exactly at a fixed count. `make signoff` took two and a half hours
-at eight threads in run `signoff-third`, about one hour of it in the
+repeat exactly at a fixed count. `make signoff` took 3 hours 27 minutes
+at eight threads in run `signoff-seventh`, about 70 minutes of it in the
 sign-off run, the power runs and the own checks.
