@@ -90,7 +90,7 @@ min = 100
 figure = "bench_head_latency_cycles"
 max = 9
 
-# Outline fixed at RTL freeze: 166.32 x 166.32 um die around a 162 x 162 um core, 52% utilization
+# Outline of release 1.1: 162 x 162 um die (26,244 um2) around a 157.68 x 157.68 um core, 52% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 27663
+max = 26245
