@@ -12,9 +12,13 @@ the M9 straps.
 Two databases are compared on this page. Release 1.0 is the final database
 of run ``signoff-fourth`` (commit c3d972c), measured again with the
 full-load window in run ``power-window-1.0``. Release 1.1 is the final
-database of run ``signoff-sixth`` (commit 46b422c), a full ``make signoff``
-chain with the rebuilt gated branches on the 157.68 um core in the 162 um
-die. Sections that give only one run say so.
+database of run ``signoff-seventh`` (commit e939c4e), one uninterrupted
+``make signoff THREADS=8`` with the rebuilt gated branches on the 157.68 um
+core in the 162 um die, and its figures come from that chain's sign-off,
+its idle and partial power runs and its own checks. Every release 1.1
+figure that this page gave for run ``signoff-sixth`` (commit 46b422c), the
+chain before it on the same core, is unchanged in run ``signoff-seventh``
+to the digits given. Sections that give only one run say so.
 
 Workloads
 ---------
@@ -71,7 +75,10 @@ Results
 
 Standard-cell power is split into sign-off's groups. The clock network,
 sequential and combinational groups add up to the standard-cell power and
-each holds its own leakage.
+each holds its own leakage. The release 1.0 columns are from run
+``power-window-1.0``. The release 1.1 columns are from run
+``signoff-seventh``, full load from its sign-off ``power`` check and idle
+and partial load from its two extra power runs.
 
 .. list-table:: Power at TT over the window, mW
    :header-rows: 1
@@ -132,7 +139,7 @@ partial-load budget is measured the same way. ``make own-power-ratios``
 and divides by that of full load. The rebuilt tree saves more at full load
 than idle, so both ratios rose, and both stay within their limits.
 
-.. list-table:: Power ratios
+.. list-table:: Power ratios (runs ``power-window-1.0`` and ``signoff-seventh``)
    :header-rows: 1
 
    * - Workload
@@ -157,6 +164,13 @@ sign-off's power of each instance by part. The parts add up to sign-off's
 ``clock_power_mw``, and the script stops when they differ by more than
 0.5%. Delay buffers and dummy loads are counted in the part where they
 hang.
+
+The release 1.0 parts are from run ``clock-account-1.0``. The chain of run
+``signoff-seventh`` does not include ``make own-clock-account``, so its
+outputs give only the sum of each workload. The release 1.1 parts below
+come from ``make own-clock-account`` on that run's final database and its
+three power runs (run ``clock-account-1.1``), and they equal those of run
+``signoff-sixth``.
 
 .. list-table:: Clock network power by part, mW at TT
    :header-rows: 1
@@ -287,7 +301,7 @@ edges that reach it while every gate is open in reset.
 
 Those shares are over the whole run. Over the window, the busiest macro
 clock runs in 100% of the cycles at full load and 50.0% under partial load
-(runs ``power-window-1.0`` and ``signoff-sixth``). Under partial load
+(runs ``power-window-1.0`` and ``signoff-seventh``). Under partial load
 the macros of port 4 stay off, because port 4 only sends. The buffer of a port is on its input side.
 
 The testbench checks the same property at the macro pins. Its macro model
@@ -324,6 +338,9 @@ pins has a gate of its own in the SRAM wrapper.
      - 271 (257 on ``clk``, 14 on ``hclk``)
      - 97.73%
      - at least 92%
+
+Run ``signoff-seventh`` gives the same counts and share on its synthesized
+and final netlists.
 
 A flop stays on an ungated branch where a gate would lose an event that no
 flop could predict, or where the gate's enable would cost the allocator
@@ -364,6 +381,9 @@ netlist of the same run, printed in full with ``--groups 60``.
        Yosys ``clockgate`` gates only banks whose reset sits inside the
        enable (design review finding m6)
 
+The final netlist of run ``signoff-seventh`` leaves the same 271 flops
+ungated, in the same four groups.
+
 Static IR drop
 --------------
 
@@ -402,7 +422,7 @@ sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``.
      - 4.42 mV
      - 13.98 mV (2.00%)
      - 21 mV (3%)
-   * - VDD, 1.1 (run ``signoff-sixth``)
+   * - VDD, 1.1 (run ``signoff-seventh``)
      - 60.9 mW
      - 8.17 mV (1.167%)
      - 2.49 mV
@@ -421,7 +441,7 @@ on VSS.
 
 ``make own-ir-drop`` (``scripts/ir_drop.py``) reads both rails from the
 sign-off report and holds each to 2.4% of 0.7 V. It passed in run
-``signoff-fourth`` with 11.40 mV and 9.74 mV, and in run ``signoff-sixth``
+``signoff-fourth`` with 11.40 mV and 9.74 mV, and in run ``signoff-seventh``
 with 8.17 mV and 8.33 mV. It reads the drop from the text of sign-off's
 items, which gives three digits (11.4 mV), so its VDD figure for release
 1.0 is below the 11.43 mV in the table.
@@ -433,7 +453,7 @@ lies on the north edge between x = 73 and 93 um, between the two macros of
 port 4, about 50 um from the nearest VDD bump. The south edge centre,
 between the macros of port 5, reaches 9.9 mV.
 
-In run ``signoff-sixth`` the VDD worst lies at the south edge, in the leaf
+In run ``signoff-seventh`` the VDD worst lies at the south edge, in the leaf
 buffer ``clkleaf_679`` at (71.4, 6.2) um, and the VSS worst in port 1's
 ``u_sram_high`` read clock gate at (17.4, 57.2) um on the west side. Of the
 61 VDD points within 90% of the worst, 54 lie on the south edge between
@@ -441,9 +461,10 @@ x = 71 and 83 um, between the two macros of port 5, about 47 um from the
 nearest VDD bump, and the other 7 at port 1's read clock gate. The north
 edge centre, between the macros of port 4, reaches 7.24 mV. The VSS points
 within 90% of the worst lie on the west and east sides, beside the macros
-of ports 0 to 3. These places were read from sign-off's
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The run writes no
-picture of the drop map, and none is kept in the repository.
+of ports 0 to 3. Run ``signoff-sixth`` had its worst drops in the same
+places. These places were read from sign-off's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``. The run writes no picture of the drop map, and none
+is kept in the repository.
 
 Bump model
 ~~~~~~~~~~
@@ -465,7 +486,8 @@ offset. The bump offset record (``runs/bump-offsets.rst``) moves the array
 of release 1.1 to 18 offsets, where the early drop peaked at 3.30% with the
 array 15 um off in both directions (run ``bump-offsets``), and sign-off's
 drop check at that offset gave 1.87% on VSS and 1.40% on VDD (run
-``ir-offset-sixth``).
+``ir-offset-sixth``, on the database of run ``signoff-sixth``). That check
+was not repeated on the database of run ``signoff-seventh``.
 
 .. list-table:: Early drop at both offsets, full load (run ``signoff-fourth``)
    :header-rows: 1
@@ -589,7 +611,7 @@ M9 ends up with 30 VDD and 31 VSS straps over the 162 um core, and these
 are the supply pins of the block's abstract. On the 157.68 um core of
 release 1.1 the same rule gives an M9 and M7 pitch of 5.248 um and an M8
 pitch of 5.631 um, and M9 holds 29 VDD and 30 VSS straps (run
-``signoff-sixth``).
+``signoff-seventh``, as in run ``signoff-sixth``).
 
 Not measured
 ------------
@@ -598,5 +620,5 @@ The following figures were not measured in run ``signoff-fourth``: the
 power of the full-load measurement window alone, glitch power, the drop at
 the shifted bump offset in sign-off, the drop at 1.25 times full load from
 a direct run, the current through each bump, and a drop map picture.
-Run ``signoff-sixth`` measured the window itself and left the other
+Run ``signoff-seventh`` measured the window itself and left the other
 figures unmeasured too.
