@@ -7,6 +7,29 @@ gives everything that can be seen at the block's pins and registers. The
 timing of each pin, the floorplan and the derivation of the sizes are in the
 plan.
 
+Revisions
+---------
+
+Two revisions of the block exist. They differ only in what happens to a head
+flit read with a double error, and in the value of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Head flit read with a double error
+   * - Release 1.1
+     - 0x5842_0100
+     - Used as read and forwarded
+   * - Release 1.2 (ECO 1)
+     - 0x5842_0101
+     - Dropped with the rest of its packet
+
+Software can tell the revisions apart only by ``ID``. Pins, timing and the
+hand-off views other than the netlist, the layout and the timing views are
+the same.
+
 Parameters
 ----------
 
@@ -385,10 +408,17 @@ finds the fault: the buffer write for ``LINK``, the buffer read for
      - Head, tail, stamp and route bits corrected before use. Flit forwarded
        unchanged
      - ``SEC`` of port N
-   * - Double error
+   * - Double error on a body or tail flit, or on a head inside a packet
      - Buffer read
-     - Flit used as read and forwarded unchanged
-     - ``DED`` of port N
+     - Flit used as read. A body or tail flit is forwarded unchanged, and a
+       head inside a packet is dropped as in the framing row below
+     - ``DED`` of port N, and ``PKT`` for a head inside a packet
+   * - Double error on a head that starts a packet
+     - Buffer read
+     - Release 1.1: as the row above, so the flit is forwarded as read.
+       Release 1.2: the whole packet is dropped, up to and including its tail
+     - ``DED`` of port N. Release 1.2 never sets ``PKT`` for it, whatever its
+       route field reads
    * - Route value 6 or 7 on a head
      - Buffer read
      - The whole packet is dropped, up to and including its tail
@@ -403,9 +433,62 @@ finds the fault: the buffer write for ``LINK``, the buffer read for
      - ``CREDIT`` of port N
 
 The credit of every flit that reached the input buffer is returned upstream,
-whether the flit is later sent or dropped. A double error in a head, tail or
-route bit can misroute or merge packets. The receiver at the end sees the
-same double error, so that case is left to it.
+whether the flit is later sent or dropped.
+
+Double errors on heads
+~~~~~~~~~~~~~~~~~~~~~~
+
+A double error is detected but not corrected, so the head, tail, stamp and
+route bits of the flit can all be wrong. In release 1.1 such a head is used
+as read, so its packet can leave on the wrong output or merge into another
+packet on the same output VC, in any class. Release 1.2 drops it instead.
+
+A head that starts a packet is a flit whose head bit, as read, is 1 while no
+packet is open on its VC. In release 1.2, when it has a double error, it is
+dropped exactly as a head with route value 6 or 7, and the tail bit as read
+decides where the drop ends. The following cases follow from that rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2 outcome
+   * - Two bits flipped in a head's payload, stamp, route or check bits
+     - Head and the rest of its packet dropped, up to and including its tail.
+       ``DED`` set once, for the head
+   * - One-flit packet with a double error
+     - The flit is dropped. ``DED``
+   * - Head bit of a head flipped to 0
+     - The flit is read as a body flit outside a packet, so it and every
+       following flit of its packet are dropped one by one under the framing
+       rule. ``DED`` and ``PKT``
+   * - Tail bit of a multi-flit head flipped to 1
+     - The head alone is dropped. Its body and tail flits then arrive outside a
+       packet and are dropped under the framing rule. ``DED`` and ``PKT``
+   * - Tail bit of a one-flit packet flipped to 0
+     - The VC stays in the dropping state, so the next head on the VC arrives
+       inside a packet and is dropped with ``PKT``. Its body flits are dropped
+       and its tail ends the drop. ``DED`` and ``PKT``
+   * - Head bit of a body flit flipped to 1
+     - A head inside a packet, dropped under the framing rule. ``DED`` and
+       ``PKT``. The packet stays open and its later flits are forwarded
+   * - Double error on a body or tail flit
+     - Forwarded unchanged, as in release 1.1. ``DED``
+   * - Heads lost on two inputs in the same cycle
+     - Each input drops its own packet. Every other VC and port carries on
+   * - Head lost while another input's packet holds the output VC that its
+       bits point to
+     - The lost head never requests an output, so the packet that holds the
+       VC is not affected
+   * - Head read in the first cycle after a core reset ends
+     - Dropped with its packet as at any other time
+   * - Core reset in the middle of a dropped packet
+     - The reset ends the drop together with every packet in the switch.
+       The first head after the reset starts a packet normally
+
+Every flit in these cases reached the input buffer, so its credit is returned
+upstream. The end receiver still sees a double error in a body or tail flit,
+and handles it.
 
 Registers
 ---------
@@ -426,7 +509,7 @@ only the bridge.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5842_0100
+     - 0x5842_0100 (release 1.1), 0x5842_0101 (release 1.2)
      - Block identifier
    * - 0x004
      - ``CONFIG``

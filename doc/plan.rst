@@ -726,3 +726,124 @@ flow step, as the review table says.
    * - ``mixed``
      - Every input VC streaming to random outputs in three phases, some
        output VCs returning credits late
+
+Functional ECO 1
+----------------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+release 1.1's routed database. Its reason is a containment gap in the fault
+table of release 1.1. A head flit read with a double error was used as read,
+so its route, head, tail and stamp bits could be wrong, and the packet could
+leave on the wrong output or merge into another packet on the same output
+VC, in any class, ASIL-D included. The receiver that gets it is then not the
+packet's own, so leaving the case to the end receiver does not contain it.
+Release 1.2 drops such a head with the rest of its packet and sets ``DED``.
+The interface page gives the outcome of every case. ``ID`` becomes
+0x5842_0101.
+
+Change
+~~~~~~
+
+The input port already drops a packet whose head has route value 6 or 7
+(``route_bad``). The ECO widens that term to ``head_lost = route_bad |
+double_error`` in three places of the framing logic:
+
+* ``accept`` refuses a head that starts a packet when ``head_lost`` is set,
+  so the flit never enters a staging slot.
+* ``dropping[v]`` is loaded with ``~arrive_tail & head_lost``, so the rest of
+  the packet is dropped up to its tail.
+* ``packet_error`` keeps ``route_bad`` but not when ``double_error`` is set,
+  so the lost head raises ``DED`` alone.
+
+The head, tail and route bits are taken as read, exactly as for a route
+value of 6 or 7, because a double error cannot be corrected. The credit path,
+the staging data, the allocator and the outputs are unchanged.
+
+Registers whose next state changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Per input port
+     - In the block
+     - Through
+   * - Staging slot valid bits (``g_stage[v].valid``)
+     - 9
+     - 54
+     - ``accept``
+   * - ``dropping[v]``
+     - 3
+     - 18
+     - ``head_lost``
+   * - ``fault_pkt``
+     - 1
+     - 6
+     - ``packet_error``
+   * - Bridge read data bit 0 (``response_rdata_q[0]``)
+     -
+     - 1
+     - ``ID`` value
+
+No register is added or removed, so the scan chains, the clock gates and
+the clock tree stay as they are. The slot valid bits stay behind the port's
+region gate. The region enable is a function of ``in_packet``, the buffer
+counts and the staging status, and none of these changes, so the idle and
+partial gating is the same.
+
+Timing
+~~~~~~
+
+``double_error`` is a non-zero syndrome with even overall parity. It is
+ready at about the time that ``route_bad`` is, because the correction of the
+route bits waits for the same parity. The new term therefore adds one OR level where ``route_bad``
+enters ``accept``. The worst setup path of release 1.1 (port 5's macro read
+through the SEC-DED check into a staging data slot, +16.0 ps at SS in run
+``signoff-seventh``) does not pass ``accept``, because the data slots load
+every arrival and only the valid bits follow ``accept``. The valid bits,
+``dropping`` and ``fault_pkt`` are the endpoints that the term can slow, and
+their slack in release 1.1 bounds what the ECO can spend. The table gives
+the worst setup slack at SS from a macro read of the same port to each group,
+timed on release 1.1's database with sign-off's parasitics of run
+``signoff-seventh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack from a macro read
+     - Port
+   * - Staging slot valid bits
+     - 46.0 ps
+     - 0
+   * - ``dropping[v]``
+     - 52.3 ps
+     - 5
+   * - ``fault_pkt``
+     - 76.7 ps
+     - 5
+
+One OR level costs about 20 ps at SS, so the term fits without restructuring.
+The worst path into a valid bit from any start point is 33.1 ps, through the
+allocator's pop, which the ECO does not touch. Timing repair in the ECO works
+on the new cells' paths only, with the timing ECO round's 5 ps hold margin.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, so the ECO derives it from synthesis.
+The patched RTL is synthesized with the release's script and settings. A
+random simulation of both netlists, with the registers, macros and inputs as
+free variables and ``scan_en`` at 0, finds the registers whose next state
+differs, and the new netlist's cone of each such register is copied back to
+the first nets that already exist in the release netlist. The release gates
+that drive nothing after the rewiring are removed. Sign-off's equivalence
+check then compares the final netlist with the new synthesized netlist,
+register by register.
+
+The new logic is a few gates a port, on top of whatever part of the
+``accept`` cone synthesis restructures, so the plan allows up to 50 new
+gates a port. New cells are placed in free sites beside the cells they
+connect to, with every release cell locked, and only the changed nets are
+routed again.

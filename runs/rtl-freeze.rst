@@ -46,3 +46,20 @@ The core was sized before placement from the synthesized cell area, a
 growth of 1.33 and a 52% target (the plan's core size section). The routed
 design came out at 50.3%, because the hold repair at 3 ps and 2 ps margins
 added far fewer buffers than the first routed run's 15 ps margin.
+
+Changes after the freeze
+------------------------
+
+The frozen RTL is release 1.1's, and ``rtl/`` stays as it is so that make
+still rebuilds that release. The one functional change since is ECO 1
+(release 1.2), kept as a patch in ``eco/`` that make applies to a copy under
+``build/eco1/src``.
+
+Its reason is a containment gap in the fault table of release 1.1. A head
+flit read with a double error was used as read, so its packet could leave on
+the wrong output or merge into another packet on the same output VC, in any
+class, ASIL-D included. The receiver that got it was then not the packet's
+own, so leaving the case to the end receiver did not contain it. Release 1.2
+drops such a head with the rest of its packet and sets ``DED``, and ``ID``
+reads 0x5842_0101. The plan's section on the ECO gives the change, and
+``runs/eco1.rst`` the run.
