@@ -416,9 +416,11 @@ finds the fault: the buffer write for ``LINK``, the buffer read for
    * - Double error on a head that starts a packet
      - Buffer read
      - Release 1.1: as the row above, so the flit is forwarded as read.
-       Release 1.2: the whole packet is dropped, up to and including its tail
-     - ``DED`` of port N. Release 1.2 never sets ``PKT`` for it, whatever its
-       route field reads
+       Release 1.2: dropped as a head with route value 6 or 7, so the packet
+       is dropped up to and including the flit read as its tail. Where the
+       error hits the head or tail bit, the cases below apply
+     - ``DED`` of port N. Release 1.2 never sets ``PKT`` for the head itself,
+       whatever its route field reads
    * - Route value 6 or 7 on a head
      - Buffer read
      - The whole packet is dropped, up to and including its tail
@@ -466,13 +468,27 @@ decides where the drop ends. The following cases follow from that rule.
      - The head alone is dropped. Its body and tail flits then arrive outside a
        packet and are dropped under the framing rule. ``DED`` and ``PKT``
    * - Tail bit of a one-flit packet flipped to 0
-     - The VC stays in the dropping state, so the next head on the VC arrives
-       inside a packet and is dropped with ``PKT``. Its body flits are dropped
-       and its tail ends the drop. ``DED`` and ``PKT``
+     - The VC stays in the dropping state. Every later head on the VC arrives
+       inside a packet and is dropped with ``PKT``, one-flit packets included,
+       and the drop ends only at the next tail flit of a packet of two or more
+       flits, or at a core reset. ``DED`` and ``PKT``. Release 1.1 behaves the
+       same way here, and so does a route value of 6 or 7 on such a flit
    * - Head bit of a body flit flipped to 1
      - A head inside a packet, dropped under the framing rule. ``DED`` and
-       ``PKT``. The packet stays open and its later flits are forwarded
-   * - Double error on a body or tail flit
+       ``PKT``. The packet stays open, its later flits are forwarded, and the
+       receiver gets it one flit short, with no flit that carries the double
+       error
+   * - Tail bit of a body flit flipped to 1
+     - Forwarded as a tail, so the packet ends early at the receiver. The
+       flits after it arrive outside a packet and are dropped one by one
+       under the framing rule. ``DED`` and ``PKT``
+   * - Tail bit of a tail flit flipped to 0
+     - Forwarded as a body flit, so the packet stays open and keeps its output
+       VC. The next head on the VC is dropped with ``PKT`` as a head inside a
+       packet, and its body and tail flits are forwarded behind the open
+       packet to that packet's output, where the tail closes it. ``DED`` and
+       ``PKT``
+   * - Any other double error on a body or tail flit
      - Forwarded unchanged, as in release 1.1. ``DED``
    * - Heads lost on two inputs in the same cycle
      - Each input drops its own packet. Every other VC and port carries on
@@ -480,15 +496,20 @@ decides where the drop ends. The following cases follow from that rule.
        bits point to
      - The lost head never requests an output, so the packet that holds the
        VC is not affected
-   * - Head read in the first cycle after a core reset ends
+   * - Lost head that is the first flit written after a core reset ends
      - Dropped with its packet as at any other time
    * - Core reset in the middle of a dropped packet
      - The reset ends the drop together with every packet in the switch.
        The first head after the reset starts a packet normally
 
 Every flit in these cases reached the input buffer, so its credit is returned
-upstream. The end receiver still sees a double error in a body or tail flit,
-and handles it.
+upstream. A double error in a body or tail flit still reaches the end
+receiver, which must discard a packet that holds a flit with a double error.
+Where the error hits the head or tail bit of a body or tail flit, the switch
+can end a packet early, keep it open or drop one of its flits, as the table
+gives. Release 1.2 leaves these cases as they are in release 1.1, because
+the switch never changes a flit and so cannot close an output packet that
+it has opened.
 
 Registers
 ---------

@@ -752,8 +752,10 @@ double_error`` in three places of the framing logic:
   so the flit never enters a staging slot.
 * ``dropping[v]`` is loaded with ``~arrive_tail & head_lost``, so the rest of
   the packet is dropped up to its tail.
-* ``packet_error`` keeps ``route_bad`` but not when ``double_error`` is set,
-  so the lost head raises ``DED`` alone.
+* ``packet_error`` becomes ``arrive & ((arrive_head == open_packet) |
+  (start_packet & route_bad & ~double_error))``. Only the route term is
+  masked, so the lost head raises ``DED`` alone, while a framing error with
+  a double error still raises both.
 
 The head, tail and route bits are taken as read, exactly as for a route
 value of 6 or 7, because a double error cannot be corrected. The credit path,
@@ -788,9 +790,16 @@ Registers whose next state changes
 
 No register is added or removed, so the scan chains, the clock gates and
 the clock tree stay as they are. The slot valid bits stay behind the port's
-region gate. The region enable is a function of ``in_packet``, the buffer
-counts and the staging status, and none of these changes, so the idle and
-partial gating is the same.
+region gate, and ``dropping`` behind its bank gate. The region enable is the
+same function of the same registers (``~reset_n``, ``rx_valid_q``, the read
+in flight, the buffer counts, the first slot's valid bit and ``in_packet``),
+and a core reset opens it. Its value differs from release 1.1 only in that
+a lost head does not fill a slot, exactly as a head with route value 6 or 7
+in release 1.1, so the region can close one cycle after the read. The
+credit output is the read-in-flight register, which clears at the edge that
+ends the read cycle while the region is still open, and the fault pulses sit
+on the ungated clock, so nothing is left to load after the region closes. The
+idle and partial runs send no errors, so their gating is the same.
 
 Timing
 ~~~~~~

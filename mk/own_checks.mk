@@ -14,6 +14,8 @@ OWN_FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 OWN_FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 OWN_CHAINS := $(FLOW_REPORTS)/scan_chains.txt
 OWN_SIGNOFF_REPORT ?= build/signoff-full/report.json
+OWN_CONFIG ?= signoff/xbar.toml
+OWN_DESIGN ?= design.json
 OWN_POWER := $(OWN_BUILD)/power
 OWN_POWER_RUNS := workload idle partial
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 1
@@ -59,7 +61,7 @@ own-scan-shift-selftest:
 own-reset-xcheck: own-reset-xcheck-rtl own-reset-xcheck-synth own-reset-xcheck-layout
 
 own-reset-xcheck-rtl:
-	python3 scripts/reset_xcheck.py --rtl design.json --num-vc $(NUM_VC) --work $(OWN_BUILD)/reset_xcheck/rtl
+	python3 scripts/reset_xcheck.py --rtl $(OWN_DESIGN) --num-vc $(NUM_VC) --work $(OWN_BUILD)/reset_xcheck/rtl
 
 own-reset-xcheck-synth:
 	python3 scripts/reset_xcheck.py --netlist $(OWN_SYNTH) --num-vc $(NUM_VC) --work $(OWN_BUILD)/reset_xcheck/synth
@@ -114,14 +116,14 @@ own-utilization-selftest:
 	$(call own_must_fail,own-utilization,OWN_DEF=$(OWN_CASES)/utilization_tall_die.def $(OWN_OPENROAD) scripts/utilization.tcl,^FAIL  aspect ratio: 1.500)
 
 # Power runs for the ratios
-# signoff/xbar.toml must take the bench run from the variable power_test, so
+# The configuration must take the bench run from the variable power_test, so
 # that each run can pick its own.
 own-power-runs:
-	@grep -Eq '^power_test *=' signoff/xbar.toml && grep -Eq '^workload *= *"test=\$$\{?power_test\}?"' signoff/xbar.toml || { \
-	  echo "own-power-runs: FAIL, signoff/xbar.toml does not select the power run by [vars] power_test"; exit 1; }
+	@grep -Eq '^power_test *=' $(OWN_CONFIG) && grep -Eq '^workload *= *"test=\$$\{?power_test\}?"' $(OWN_CONFIG) || { \
+	  echo "own-power-runs: FAIL, $(OWN_CONFIG) does not select the power run by [vars] power_test"; exit 1; }
 	@set -o pipefail; for run in $(OWN_POWER_RUNS); do \
 	  echo "own-power-runs: signoff power on test=$$run, output in $(OWN_POWER)/$$run"; \
-	  signoff run signoff/xbar.toml --only power -D power_test=$$run --out $(OWN_POWER)/$$run -j $(THREADS) | tail -n 3 || exit 1; \
+	  signoff run $(OWN_CONFIG) --only power -D power_test=$$run --out $(OWN_POWER)/$$run -j $(THREADS) | tail -n 3 || exit 1; \
 	done
 
 # Idle and partial-load power against the workload
