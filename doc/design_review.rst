@@ -626,3 +626,122 @@ clock budgets worked through it.
        shorter edges cannot be checked from it
      - The integration notes give each window's length and pin count
      - Pin placement at the floorplan (run ``signoff-sixth``)
+
+ECO 1 review
+------------
+
+Release 1.2 changes the drop of a head with a double error (the plan's
+section on the ECO). The interface with the change and the ECO's plan were
+reviewed alone, with the outcome cases, the timing of the new term, hold,
+scan, clock gating, the patch method and its size worked through them.
+Bench cases named here are directed cases of the ECO's testbench, in the
+run given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious
+     - A one-flit packet whose double error clears its tail bit leaves its
+       VC dropping. Every later one-flit packet on the VC is a head inside a
+       packet and is dropped with ``PKT``, so the VC carries nothing until
+       the tail of a longer packet or a core reset
+     - None in this ECO. Release 1.1 behaves the same way, since the head
+       is taken as an open packet there too, and so does a route value of 6
+       or 7. Ending a drop at a clean head would change the framing rule for
+       every packet. The interface now states the outcome
+     - ``secded`` case "tail bit of a one-flit packet", where a 3-flit
+       packet ends the drop and the clean packet after it is delivered. A
+       run of one-flit packets behind it was not simulated
+   * - E2
+     - Major
+     - A tail flit whose double error clears its tail bit is forwarded as a
+       body flit, so its packet stays open and the next packet's body and
+       tail merge into it at the old output, as in release 1.1
+     - None. The switch never changes a flit and so cannot close the output
+       packet. The interface states the case, and that the end receiver
+       must discard a packet that holds a flit with a double error
+     - Not simulated
+   * - E3
+     - Minor
+     - Four rows of the case table did not follow from the rules: a body
+       flit whose error sets its tail bit ends the packet early, a body flit
+       whose head bit is set is dropped and leaves the packet one flit short,
+       a head cannot be read in the first cycle after a reset, and the fault
+       row's drop can end elsewhere when the error hits the tail bit
+     - The table now states each of them
+     - ``secded`` case "head bit of a body flit" and ``core_reset`` case
+       "lost head in the first cycle after the reset". An early tail from a
+       body flit was not simulated
+   * - E4
+     - Minor
+     - The plan's wording of the ``packet_error`` change could be read as
+       masking the framing term with the double error too, which would lose
+       ``PKT`` in the head-bit cases
+     - The plan gives the expression
+     - ``secded`` cases "head bit of a head" and "head bit of a body flit"
+       (``DED`` and ``PKT``), and the fault ``pkt_only_lost_head``
+   * - E5
+     - Major
+     - The plan said the staging status does not change, while the valid
+       bits do. A lost head in an idle port lets the region close one cycle
+       earlier than in release 1.1, and a register that must change then
+       would hold
+     - The plan's argument is corrected. The credit output clears at the
+       edge that ends the read cycle, while the region is still open, and
+       the fault pulses sit on the ungated clock. The region enable has a
+       reset term, so a core reset clears ``dropping``
+     - Every ``secded`` case drains and checks that each credit came back,
+       on the RTL and in sign-off's ``gatesim`` on both netlists of
+       ``xbar_eco1``
+   * - E6
+     - Major
+     - Repair limited to the new cells' paths misses paths that the ECO
+       slows without passing a new cell: extra load on the syndrome and
+       parity nets beside the worst path, and nets rerouted near it
+     - Sign-off times every path of the ECO database at both corners. The
+       ECO's record compares setup and hold before and after at each
+       corner and mode
+     - ``slack`` check of ``xbar_eco1`` and the ECO record
+   * - E7
+     - Major
+     - The release's hold buffers on a replaced cone become dead and are
+       swept, and the copied cone has no hold padding
+     - Hold repair with the 5 ps margin on the new cells' paths, and the
+       margin is checked on the whole ECO database
+     - ``slack`` check of ``xbar_eco1`` at FF, and the ECO stage's hold
+       line
+   * - E8
+     - Serious
+     - Scan could change: copied cones with their own scan wiring, a sweep
+       that removes a cell on a scan path, and checks that run only with
+       ``scan_en`` at 0
+     - Synthesis inserts no scan, so the copies stop at functional D pins.
+       The sweep keeps every cell that still drives a pin, registers, clock
+       cells and physical cells. The chains are flushed on the ECO netlist
+     - Own scan shift check on the ECO database, and ``frozen`` with
+       ``clock_tree`` and ``placement`` kept
+   * - E9
+     - Major
+     - Random vectors can miss a change that needs a rare input, such as
+       the ``ID`` read at address 0, and a false match of signatures would
+       give a wrong cut
+     - The patch is proved equal to the new netlist by ABC before it is
+       written. Sign-off's ``equiv`` compares the final netlist with the
+       new synthesized netlist, and ``rtl`` with the patched RTL
+     - ``equiv`` and ``rtl`` checks of ``xbar_eco1``, ``registers`` run
+       reading ``ID``, and the fault ``id_release``
+   * - E10
+     - Minor
+     - Fill occupies the free sites, and nets that only lost a load keep
+       dangling wires unless they are routed again
+     - Fill is taken out and placed again, and every net whose pins
+       changed is routed again, loads lost included
+     - ``routing``, ``drc``, ``lvs`` and ``antenna`` checks of
+       ``xbar_eco1``

@@ -15,6 +15,28 @@ start = "build/flow/results/asap7/xbar/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the ECO changes the drop logic of the input ports and the ID value only, on release 1.1's placed and routed database"
 
+# ECO targets, from the patch plan
+# The patch adds 311 cells (2,025 sites) and leaves 220 release cells dead (1,503 sites). Timing
+# repair on the new paths may add up to 40 cells. Fill is a start cell too: about 1,010 fill cells
+# (two sites each) give way to the new cells, and about 750 new ones fill the sites of the dead cells.
+# Every release cell stays locked, and the nets to route are the 311 new nets, the cut nets that
+# gain loads, the nets that lose the dead cells' loads and the rewired register inputs.
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_removed"
+max = 1300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # Power
 [vars]
 power_test = "workload"
