@@ -732,9 +732,13 @@ run given.
      - Random vectors can miss a change that needs a rare input, such as
        the ``ID`` read at address 0, and a false match of signatures would
        give a wrong cut
-     - The patch is proved equal to the new netlist by ABC before it is
-       written. Sign-off's ``equiv`` compares the final netlist with the
-       new synthesized netlist, and ``rtl`` with the patched RTL
+     - Vector blocks hold the high bits of every bus at 0, which reaches
+       the ``ID`` read that the first patch missed. Nets that take a value
+       in fewer than 1 of 512 vectors are never cut, and four fresh sets of
+       32,768 vectors must agree with the patch before it is written. An
+       ABC proof of the patch did not finish in 20 minutes and is not run.
+       Sign-off's ``equiv`` compares the final netlist with the new
+       synthesized netlist, and ``rtl`` with the patched RTL
      - ``equiv`` and ``rtl`` checks of ``xbar_eco1``, ``registers`` run
        reading ``ID``, and the fault ``id_release``
    * - E10
