@@ -14,6 +14,15 @@ release 1.0's 166.32 um die, and every pin window is placed again relative
 to the new die, so take the pins from this release's LEF abstract. The
 README gives the sign-off status of each release.
 
+Release 1.2 is release 1.1 with functional ECO 1, made on release 1.1's
+routed database: a head flit read with a double error is dropped with its
+packet, and ``ID`` reads 0x5842_0101 (the interface's revisions). Its pins,
+pin order, outline, clock tree, scan chains and power grid are release
+1.1's, and every release 1.1 cell keeps its place, so take the LEF abstract
+and both SDC files of either release. The netlist, GDS, parasitics and
+Liberty views differ, and the section on hand-off views gives where each
+release's views are built.
+
 The measured figures below come from run ``signoff-sixth``, a full ``make
 signoff THREADS=8`` chain from a fresh clone at commit 46b422c, unless a
 table names another run. The release chain of release 1.1 (run
@@ -411,6 +420,11 @@ against ``views/xbar_nodrive.sdc``)::
     readback:   hold slack 34.1 ps
     readback: PASS  Liberty FF
     readback: 4 passed, 0 failed
+
+Release 1.2's views are written the same way from the ECO's final
+database by ``make eco1-views`` into
+``build/eco1/flow/results/asap7/xbar/base/views``, and its GDS by ``make
+eco1-gds`` beside it.
 
 Paths through the macros are timed on the kit's typical-only view of
 ``fakeregfile_128x64`` with a 10% derate, so they and the timing models

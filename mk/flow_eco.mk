@@ -84,3 +84,17 @@ $(ECO_NAME)-own-checks:
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(ECO_OWN)
 
 .PHONY: signoff-$(ECO_NAME) $(ECO_NAME)-own-checks
+
+# Print the [frozen] except list from the patch
+# The dead cells that the patch removes are start cells, so sign-off's
+# frozen check must be told of each. The list in signoff/xbar_eco1.toml is
+# this target's output.
+$(ECO_NAME)-frozen-except:
+	@python3 -c 'import json, sys; \
+	  names = ["FILLER_*"] + sorted(cell["name"] for cell in json.load(open(sys.argv[1]))["removed"]); \
+	  quoted = [chr(34) + name + chr(34) for name in names]; \
+	  rows = [", ".join(quoted[i:i + 8]) for i in range(0, len(quoted), 8)]; \
+	  print("except = [\n  " + ",\n  ".join(rows) + ",\n]")' \
+	  $(ECO_FLOW)/results/asap7/xbar/base/6_eco_patch.json
+
+.PHONY: $(ECO_NAME)-frozen-except
