@@ -652,13 +652,14 @@ run given.
        VC dropping. Every later one-flit packet on the VC is a head inside a
        packet and is dropped with ``PKT``, so the VC carries nothing until
        the tail of a longer packet or a core reset
-     - None in this ECO. Release 1.1 behaves the same way, since the head
-       is taken as an open packet there too, and so does a route value of 6
-       or 7. Ending a drop at a clean head would change the framing rule for
-       every packet. The interface now states the outcome
-     - ``secded`` case "tail bit of a one-flit packet", where a 3-flit
-       packet ends the drop and the clean packet after it is delivered. A
-       run of one-flit packets behind it was not simulated
+     - None in this ECO. Release 1.1 also drops those heads, since it takes
+       the flit as an open packet and forwards it, and a route value of 6 or
+       7 leaves the VC dropping in both releases. Ending a drop at a clean
+       head would change the framing rule for every packet. The interface
+       now states the outcome
+     - ``secded`` cases "tail bit of a one-flit packet", with four clean
+       one-flit packets and a 3-flit packet dropped behind it and the clean
+       packet after them delivered
    * - E2
      - Major
      - A tail flit whose double error clears its tail bit is forwarded as a
@@ -667,7 +668,8 @@ run given.
      - None. The switch never changes a flit and so cannot close the output
        packet. The interface states the case, and that the end receiver
        must discard a packet that holds a flit with a double error
-     - Not simulated
+     - ``secded`` case "tail bit of a tail", where the next packet's body and
+       tail close the open packet on its output
    * - E3
      - Minor
      - Four rows of the case table did not follow from the rules: a body
@@ -676,9 +678,9 @@ run given.
        a head cannot be read in the first cycle after a reset, and the fault
        row's drop can end elsewhere when the error hits the tail bit
      - The table now states each of them
-     - ``secded`` case "head bit of a body flit" and ``core_reset`` case
-       "lost head in the first cycle after the reset". An early tail from a
-       body flit was not simulated
+     - ``secded`` cases "head bit of a body flit" and "tail bit of a body
+       flit", and ``core_reset`` case "lost head in the first cycle after
+       the reset"
    * - E4
      - Minor
      - The plan's wording of the ``packet_error`` change could be read as

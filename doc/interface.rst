@@ -471,8 +471,10 @@ decides where the drop ends. The following cases follow from that rule.
      - The VC stays in the dropping state. Every later head on the VC arrives
        inside a packet and is dropped with ``PKT``, one-flit packets included,
        and the drop ends only at the next tail flit of a packet of two or more
-       flits, or at a core reset. ``DED`` and ``PKT``. Release 1.1 behaves the
-       same way here, and so does a route value of 6 or 7 on such a flit
+       flits, or at a core reset. ``DED`` and ``PKT``. Release 1.1 also drops
+       the later heads, but forwards the flit and the later packets' body
+       and tail flits behind it. A route value of 6 or 7 on such a flit
+       gives the release 1.2 outcome in both releases
    * - Head bit of a body flit flipped to 1
      - A head inside a packet, dropped under the framing rule. ``DED`` and
        ``PKT``. The packet stays open, its later flits are forwarded, and the

@@ -10,7 +10,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    localparam logic [31:0] FAULT_MASK = 32'h3FFF_FFFF;
  
    localparam int SINK_PROMPT = 0;
-@@ -2252,6 +2252,103 @@
+@@ -2252,6 +2252,134 @@
      expect_fault(fault_sec(1), "stamp bit races");
    endtask
  
@@ -95,6 +95,37 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    packet[1].deliver = 1'b0;
 +    lost_case("head bit of a body flit, head inside a packet", fault_ded(1) | fault_pkt(1));
 +
++    $display("Double errors on the tail bit, with the packets behind them");
++    build_packet(0, 3, 1, stamp_ahead(500), 1'b1, 1'b0);
++    flip_bits(0, 118, 47);
++    /*verilator unroll_disable*/
++    for (int k = 0; k < 4; k++)
++      build_packet(0, 3, 1, stamp_ahead(500), 1'b1, 1'b0);
++    build_packet(0, 3, 3, stamp_ahead(500), 1'b1, 1'b0);
++    drop_packet_entries();
++    lost_case("tail bit of a one-flit packet, four one-flit packets and a 3-flit packet dropped",
++              fault_ded(1) | fault_pkt(1));
++
++    // Expect the body flit as the tail of a 2-flit packet
++    build_packet(0, 3, 4, stamp_ahead(500), 1'b1, 1'b0);
++    flip_bits(1, 118, 75);
++    packet[1].tail = 1'b1;
++    packet[2].deliver = 1'b0;
++    packet[3].deliver = 1'b0;
++    lost_case("tail bit of a body flit, packet ends early", fault_ded(1) | fault_pkt(1));
++
++    // Expect the next packet's body and tail on output 3
++    // Its head is dropped as a head inside the open packet, so its body and tail follow the open
++    // packet to output 3 and close it there. Nothing reaches output 4.
++    build_packet(0, 3, 3, stamp_ahead(500), 1'b1, 1'b0);
++    flip_bits(2, 118, 66);
++    packet[2].tail = 1'b0;
++    build_packet(0, 4, 3, stamp_ahead(500), 1'b1, 1'b0);
++    packet[3].deliver = 1'b0;
++    packet[4].out = 3'd3;
++    packet[5].out = 3'd3;
++    lost_case("tail bit of a tail, next packet merged at the old output", fault_ded(1) | fault_pkt(1));
++
 +    $display("Lost heads on inputs 2 and 5 in the same cycle");
 +    build_packet(0, 3, 3, stamp_ahead(500), 1'b1, 1'b0);
 +    flip_bits(0, 5, 40);
@@ -114,7 +145,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    task automatic run_secded();
      string names [16];
      int lengths [16];
-@@ -2266,7 +2363,7 @@
+@@ -2266,7 +2394,7 @@
                "head bit of a one-flit packet", "route bit of this switch", "high route bit of this switch",
                "route bit of another switch", "stamp bit", "payload bit of a body flit", "check bit 3",
                "overall parity bit", "two payload bits of a head", "two check bits", "payload and parity bit of a tail",
@@ -123,7 +154,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      lengths = '{3, 3, 3, 4, 1, 2, 2, 1, 2, 3, 1, 2, 3, 1, 3, 2};
      flits = '{0, 1, 2, 1, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 2, 0};
      bit_a = '{119, 119, 118, 118, 119, route_bit, route_bit + 2, other_bit, 110, 10, 123, 127, 5, 120, 77, route_bit + 1};
-@@ -2293,6 +2390,8 @@
+@@ -2293,6 +2421,8 @@
        end else
          build_packet(1, 3, lengths[k], stamp_ahead(500), 1'b1, 1'b0);
        flip_bits(flits[k], bit_a[k], bit_b[k]);
@@ -132,7 +163,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        if (k == 2)
          build_packet(1, 3, 2, stamp_ahead(500), 1'b1, 1'b0);
        secded_case(names[k], bit_b[k] < 0 ? fault_sec(1) : fault_ded(1));
-@@ -2307,7 +2406,10 @@
+@@ -2307,7 +2437,10 @@
      push_packet(4, 2);
      build_packet(1, 3, 2, stamp_ahead(500), 1'b1, 1'b0);
      flip_bits(0, 30, 31);
@@ -143,7 +174,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // Protocol faults
-@@ -2526,6 +2628,31 @@
+@@ -2526,6 +2659,31 @@
      wait_drain(3000, "third reset");
      check_counts("after third reset");
      reg_expect(REG_FAULT, 32'h0, "FAULT after third reset");
