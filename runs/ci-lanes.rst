@@ -84,3 +84,36 @@ and placement at eight threads gave the same 51,279 cells as before.
 The second timed run, from a fresh clone of commit 64a03d1 in the same way,
 had the machine to itself and passed the eight steps in 965 s (bench 235 s,
 flow 826 s, placement 48 s, early 88 s).
+
+ECO 1 lanes
+-----------
+
+The bench lane runs the ECO's bench on the patched copy (``eco1-bench``,
+sign-off's design and bench checks of ``xbar_eco1``) after the model
+cross-check, and the self-test lane runs the ECO patch check's self-test
+(``eco1-patch-selftest``) after the own checks' self-tests. Run
+``ci-eco1`` timed ``make ci THREADS=4 CI_BENCH_THREADS=3`` from a fresh
+clone of commit ad411e1, with an empty build folder and an empty HOME,
+while an eight-thread ECO route shared the machine::
+
+    ci: results
+      bench                passed      751 s
+      model-check          passed        3 s
+      eco1-bench           passed      153 s
+      own-checks-selftest  passed       37 s
+      eco1-patch-selftest  passed        6 s
+      flow                 passed     1578 s
+      place                passed      126 s
+      early                passed      229 s
+      floorplan            passed       15 s
+      floorplan-selftest   passed       17 s
+
+    ci: finished in 1933 s
+    10 passed, 0 failed
+
+The flow lane still sets the total, and the ECO's steps end within it. The
+run shows only that the lanes pass at reduced threads on a loaded machine.
+CI itself (``.ci/run``, eight flow threads and six bench threads) was not
+timed on a quiet machine for this commit, so the 20-minute aim is not shown
+here. The quiet run of commit 64a03d1 above took 965 s without the ECO's
+steps.

@@ -90,3 +90,4 @@ eco-upsize-trial,2026-12-21,e939c4e,eco,0.015991,0.0,0.00501,0,,,,"copy of the s
 signoff-seventh,2026-12-21,e939c4e,signoff,0.015991,0.0,0.00501,0,0,54582,9178,"one uninterrupted make signoff THREADS=8 from a fresh clone beside the lock, 157.68 um core, 3 h 27 min: SIGNOFF PASS, 28 checks pass (lock included); utilization 50.98%, clock power 5.092 mW; ECO round upsized one driver and added 81 hold cells; every own check passed; see release-1.1.rst"
 release-1.1,2026-12-21,e939c4e,signoff,0.015991,0.0,0.00501,0,0,54582,9178,"signoff run --release on the signoff-seventh build: SIGNOFF PASS, 29 checks pass (lock and record included)"
 clock-account-1.1,2026-12-21,e939c4e,report,,,,,,,,"make own-clock-account on the final database and the three power runs of signoff-seventh: parts add up to sign-off clock power within 0.5%, equal to signoff-sixth's parts; see doc/power.rst"
+ci-eco1,2026-12-21,ad411e1,ci,,,,,,,,"make ci THREADS=4 CI_BENCH_THREADS=3 in a fresh clone beside the lock, empty HOME, beside an 8-thread ECO route: 10 steps pass in 1,934 s (flow 1,578 s, bench 751 s, ECO bench 153 s, ECO patch self-test 6 s)"
