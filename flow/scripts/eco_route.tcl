@@ -11,14 +11,19 @@ close $stream
 
 # Route the nets that have guides but no wires
 # The router can stop with DRT-1231 (a pin without access point) on a net
-# that was not touched. Each such stop clears the nets of every cell that
-# it names and routes again, six times at most. The timing ECO clears every signal net
-# on its first stop instead, which here would route the whole block again
-# for a patch of a few hundred cells. Antennas are repaired after each
-# route. Returns the number of nets routed.
-proc route_nets { block count } {
+# that was not touched. A stop leaves the wires of its passes in the
+# database, violations included, and the next route takes them as fixed. So
+# each stop clears the given nets again, with those of every cell that it
+# names, and routes again, six times at most. The timing ECO clears every
+# signal net on its first stop instead, which here would route the whole
+# block again for a patch of a few hundred cells. A route that ends with
+# violations stops the stage. Antennas are repaired after each route.
+# Returns the number of nets routed.
+proc route_nets { block names } {
   global reports
+  set count [llength $names]
   for { set attempt 1 } { 1 } { incr attempt } {
+    file delete -force $reports/6_eco_drc.rpt
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 } message]
     set output [utl::teeStringEnd]
@@ -30,6 +35,12 @@ proc route_nets { block count } {
       error $message
     }
     set cleared 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     foreach line $pin_names {
       regexp {Pin (\S+) does not} $line -> pin_name
       set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
@@ -52,7 +63,16 @@ proc route_nets { block count } {
     puts "eco: wires of $cleared nets of the stopped cells cleared"
     incr count $cleared
   }
-  puts "eco: $count nets routed in $attempt attempts"
+  set violations 0
+  if { [file exists $reports/6_eco_drc.rpt] } {
+    set stream [open $reports/6_eco_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+  }
+  if { $violations > 0 } {
+    error "eco: the route ended with $violations violations, see $reports/6_eco_drc.rpt"
+  }
+  puts "eco: $count nets routed in $attempt attempts, no violation left"
   set antennas [repair_antenna_rounds eco $reports/6_eco_drc.rpt $reports/6_eco_antennas.log]
   if { $antennas > 0 } {
     error "eco: $antennas nets break antenna rules"
@@ -104,7 +124,7 @@ set known_nets [dict create]
 foreach net [$block getNets] {
   dict set known_nets [$net getName] 1
 }
-set routed [route_nets $block [llength $changed]]
+set routed [route_nets $block $changed]
 set diodes [prefix_new $block $known_cells $known_nets]
 puts "eco: $diodes antenna diodes added"
 write_db $results/6_eco_route.odb
@@ -187,7 +207,7 @@ for { set round 1 } { $round <= 2 && [worst $after hold] < 5.0 } { incr round } 
   }
   global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
   set changed [lsort -unique [concat $changed $round_nets]]
-  incr routed [route_nets $block [llength $round_nets]]
+  incr routed [route_nets $block $round_nets]
   prefix_new $block $known_cells $known_nets
   set after [extract_and_time]
   puts [timing_line "hold round $round" $after]
