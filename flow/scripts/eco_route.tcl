@@ -12,66 +12,87 @@ close $stream
 # Route the nets that have guides but no wires
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # that was not touched. A stop leaves the wires of its passes in the
-# database, violations included, and the next route takes them as fixed. So
-# each stop clears the given nets again, with those of every cell that it
-# names, and routes again, six times at most. The timing ECO clears every
-# signal net on its first stop instead, which here would route the whole
-# block again for a patch of a few hundred cells. A route that ends with
-# violations stops the stage. Antennas are repaired after each route.
-# Returns the number of nets routed.
+# database, so the next attempt clears the given nets again, with those of
+# every cell that the stop names. A route can also end with violations
+# between new wires and release wires that it may not move. The next
+# attempt then clears every net that a violation names, release nets
+# included, and routes them again. Six attempts at most. The timing ECO
+# clears every signal net on its first stop instead, which here would route
+# the whole block again for a patch of a few hundred cells. Antennas are
+# repaired after the route. Returns the number of nets routed.
 proc route_nets { block names } {
   global reports
-  set count [llength $names]
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name 1
+  }
   for { set attempt 1 } { 1 } { incr attempt } {
     file delete -force $reports/6_eco_drc.rpt
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 } message]
     set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pin_names [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]]
-    if { $attempt > 6 || [llength $pin_names] == 0 } {
-      error $message
-    }
-    set cleared 0
-    foreach name $names {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    foreach line $pin_names {
-      regexp {Pin (\S+) does not} $line -> pin_name
-      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-      if { $inst eq "NULL" } {
+    set clear {}
+    if { $failed } {
+      set pin_names [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]]
+      if { $attempt >= 6 || [llength $pin_names] == 0 } {
         error $message
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
-          continue
+      set clear [dict keys $routed]
+      foreach line $pin_names {
+        regexp {Pin (\S+) does not} $line -> pin_name
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if { $inst eq "NULL" } {
+          error $message
         }
-        if { [$net getSigType] eq "CLOCK" && "[$inst getName]/[[$iterm getMTerm] getName]" ne $pin_name } {
-          continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net eq "NULL" || [$net isSpecial] } {
+            continue
+          }
+          if { [$net getSigType] eq "CLOCK" && "[$inst getName]/[[$iterm getMTerm] getName]" ne $pin_name } {
+            continue
+          }
+          lappend clear [$net getName]
         }
+        puts "eco: route attempt $attempt stopped with DRT-1231 at $pin_name"
+      }
+    } else {
+      # Count the router's markers too, since the report is not always written
+      set category [$block findMarkerCategory DRC]
+      set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+      set text ""
+      if { [file exists $reports/6_eco_drc.rpt] } {
+        set stream [open $reports/6_eco_drc.rpt]
+        set text [read $stream]
+        close $stream
+      }
+      set violations [regexp -all -line {^violation type:} $text]
+      if { $violations == 0 && $markers == 0 } {
+        break
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          lappend clear $name
+        }
+      }
+      if { $attempt >= 6 || [llength $clear] == 0 } {
+        error "eco: the route ended with $violations violations ($markers markers), see $reports/6_eco_drc.rpt"
+      }
+      puts "eco: route attempt $attempt ended with $violations violations"
+    }
+    set cleared 0
+    foreach name [lsort -unique $clear] {
+      set net [$block findNet $name]
+      dict set routed $name 1
+      if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
         incr cleared
       }
-      puts "eco: route attempt $attempt stopped with DRT-1231 at $pin_name"
     }
-    puts "eco: wires of $cleared nets of the stopped cells cleared"
-    incr count $cleared
+    puts "eco: wires of $cleared nets cleared for attempt [expr {$attempt + 1}]"
   }
-  set violations 0
-  if { [file exists $reports/6_eco_drc.rpt] } {
-    set stream [open $reports/6_eco_drc.rpt]
-    set violations [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-  }
-  if { $violations > 0 } {
-    error "eco: the route ended with $violations violations, see $reports/6_eco_drc.rpt"
-  }
+  set count [dict size $routed]
   puts "eco: $count nets routed in $attempt attempts, no violation left"
   set antennas [repair_antenna_rounds eco $reports/6_eco_drc.rpt $reports/6_eco_antennas.log]
   if { $antennas > 0 } {
@@ -140,7 +161,10 @@ puts [timing_line routed $after]
 # Mend hold below the margin on the changed nets, with extracted parasitics
 # Repair sees the extraction of the routed patch here, which the placement
 # estimates only approach. Each round inserts hold cells on the changed
-# nets alone, legalizes them with every other cell locked and routes them.
+# nets and on the nets of endpoints under the margin in either mode, since
+# the release's worst hold sits at the margin and rerouted neighbours can
+# take it under. The round legalizes the new cells with every other cell
+# locked and routes them.
 for { set round 1 } { $round <= 2 && [worst $after hold] < 5.0 } { incr round } {
   set before_nets [net_shapes $block]
   set known_cells [dict create]
@@ -158,6 +182,14 @@ for { set round 1 } { $round <= 2 && [worst $after hold] < 5.0 } { incr round } 
   foreach name $changed {
     dict set open_nets $name 1
   }
+  foreach sdc [list $::env(SHIFT_SDC) $::env(FLOW_SDC)] {
+    read_sdc $sdc
+    foreach path [find_timing_paths -path_delay min -slack_max 5.0 -group_path_count 10000 -endpoint_path_count 1] {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path endpoint]]]
+      dict set open_nets [$net getName] 1
+    }
+  }
+  puts "eco: hold round $round may change [dict size $open_nets] nets"
   foreach net [$block getNets] {
     dict set known_nets [$net getName] 1
     if { ![dict exists $open_nets [$net getName]] } {

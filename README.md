@@ -156,16 +156,18 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in three lanes side by side: testbench with mutants and coverage and the model cross-check (6 threads); self-tests of the own checks; flow through global placement with its checks, placement, then early sign-off beside the floorplan check and its self-test (`THREADS`) |
+| `make ci` | The test command, in three lanes side by side: testbench with mutants and coverage, the model cross-check and the ECO's bench on its patched copy (6 threads); self-tests of the own checks and of the ECO's patch check; flow through global placement with its checks, placement, then early sign-off beside the floorplan check and its self-test (`THREADS`) |
 | `make bench` | Testbench on the RTL |
 | `make model` | Murphi models (not in CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make cts`, `make route`, `make final` | Clock tree, global and detailed route, fill and the final database |
 | `make eco` | Timing ECO round on the final database, with sign-off's parasitics once a sign-off run has extracted them |
 | `make gds`, `make handoff-views` | GDS, and the LEF abstract, netlist, SPEF and Liberty view of each corner (SS, TT, FF) and the SDC of each mode, read back with OpenROAD and OpenSTA |
+| `make eco1-src`, `make eco1-bench` | The patched copy of release 1.2's sources under `build/eco1/src`, and its bench under sign-off |
+| `make eco1` | Functional ECO 1 on release 1.1's final database: synthesis of the patched copy, the patch, placement, repair and incremental route, GDS and hand-off views, in `build/eco1`. The release's database is only read |
 | `make routed-picture` | The layout picture above, from the final database |
 | `make own-checks` | The project's own checks on the current build; fails when one cannot run |
-| `make signoff` | Every stage from a clean checkout, then the full sign-off run, the idle and partial power runs and the own checks |
+| `make signoff` | Every stage of release 1.1 from a clean checkout, then its sign-off run, idle and partial power runs and own checks beside the ECO's build, then the same runs and checks on release 1.2 (`signoff/xbar_eco1.toml`) |
 
 `THREADS` (default 8) sets the thread count of every flow stage and of `make bench-ci`, and runs
 repeat exactly at a fixed count. `make signoff` took 3 hours 27 minutes
