@@ -91,3 +91,8 @@ signoff-seventh,2026-12-21,e939c4e,signoff,0.015991,0.0,0.00501,0,0,54582,9178,"
 release-1.1,2026-12-21,e939c4e,signoff,0.015991,0.0,0.00501,0,0,54582,9178,"signoff run --release on the signoff-seventh build: SIGNOFF PASS, 29 checks pass (lock and record included)"
 clock-account-1.1,2026-12-21,e939c4e,report,,,,,,,,"make own-clock-account on the final database and the three power runs of signoff-seventh: parts add up to sign-off clock power within 0.5%, equal to signoff-sixth's parts; see doc/power.rst"
 ci-eco1,2026-12-21,ad411e1,ci,,,,,,,,"make ci THREADS=4 CI_BENCH_THREADS=3 in a fresh clone beside the lock, empty HOME, beside an 8-thread ECO route: 10 steps pass in 1,934 s (flow 1,578 s, bench 751 s, ECO bench 153 s, ECO patch self-test 6 s)"
+eco1-patch-first,2026-12-21,uncommitted,eco,,,,,,,,"first ECO patch from signatures with one seed of 32,768 vectors: 78 changed registers, the ID bit missed, and a second vector set found a cut taken by chance; see eco1.rst"
+eco1-bench-first,2026-12-21,653abea,bench,,,,,,,,"signoff xbar_eco1 --only design,bench: 14 of 14 and 16 of 16 pass; the patched bench fails 4 runs on release 1.1 RTL; faults 8 of 8 mutants of the patched lines caught (19 min 54 s)"
+eco1-route-first,2026-12-21,uncommitted,eco,,,,,,,,"ECO route with the timing ECO round's fallback: DRT-1231 at two untouched scan enable pins in the third pass, then 54,352 nets cleared; stopped by hand; see eco1.rst"
+eco1-route-second,2026-12-21,uncommitted,eco,,,,,,,,"ECO route clearing only the stopped cells' 8 nets: routed to the end with 203 violations left, unchecked by the stage; stopped by hand"
+eco1-route-third,2026-12-21,5ebc1a7,eco,,,,,203,,,"ECO route clearing the changed nets again on a DRT-1231 stop: the same 203 violations after 64 passes, stage stopped on them"
