@@ -42,6 +42,18 @@ reviewed as O1 to O5 in the design review). The pin windows keep their
 places relative to the die, so the SoC must take the pins from release
 1.1's LEF abstract.
 
+Release 1.2 is release 1.1 with functional ECO 1: a head flit read with a
+double error is dropped with the rest of its packet, and `ID` reads
+0x5842_0101 (the interface's revisions). It is made as an ECO on release
+1.1's final database, with the RTL, model and testbench changes kept as
+patches in `eco/` that make applies to a copy, and its own sign-off
+configuration `signoff/xbar_eco1.toml`. Its pins, pin order, outline, LEF
+abstract and SDC are release 1.1's. Release 1.2 is not signed off: its
+bench and the mutants of its patched lines pass under sign-off, but its
+layout stage has not yet produced a routed database without violations
+([runs/eco1.rst](runs/eco1.rst)), and `make signoff` has not run for both
+releases.
+
 Release 1.0 is signed off at commit c3d972c on the 166.32 um die. Run
 `signoff-fourth` ([runs/release-1.0.rst](runs/release-1.0.rst)) gave
 SIGNOFF PASS with 27 checks passing, and `signoff run signoff/xbar.toml
@@ -90,6 +102,18 @@ and the next run's record check compares with it.
 
 ## What is open
 
+- Release 1.2's ECO route has not yet ended without violations. An
+  incremental route of the 821 changed nets stops with DRT-1231 at two
+  untouched scan enable pins, and then ends with 203 violations between new
+  and release wires, which the router does not move
+  ([runs/eco1.rst](runs/eco1.rst)).
+- Release 1.2's `cells_removed` target (1,300, from the patch plan) is
+  expected to miss, because the plan counted too little fill under the new
+  cells (1,390 removed in the second route run's placement).
+- Two double-error cases on a tail bit, which release 1.2 leaves as release
+  1.1 has them, can still end a packet early or merge two packets at one
+  output (design review E1 to E3). The end receiver must discard a packet
+  that holds a flit with a double error.
 - Mutant 94 (an input port's region gate enable stuck open) survives. It
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
