@@ -747,7 +747,9 @@ run given.
      - Minor
      - Fill occupies the free sites, and nets that only lost a load keep
        dangling wires unless they are routed again
-     - Fill is taken out and placed again, and every net whose pins
-       changed is routed again, loads lost included
+     - Fill is taken out and put back by name where it is free, and every
+       net whose pins changed is routed again, loads lost included. Where
+       the incremental route ends with violations against release wires,
+       the nets that they name are routed again too
      - ``routing``, ``drc``, ``lvs`` and ``antenna`` checks of
        ``xbar_eco1``
