@@ -124,12 +124,17 @@ made, each from the same placed database.
    * - ``eco1-route-fourth``
      - As the third, and on violations clear every net that they name,
        release nets included, and route again
-     - Running at the time of this record
+     - Attempt 2 ended with the same 203 violations. Attempt 3 cleared the
+       187 nets that they name and ended with 203 again. Stopped by hand in
+       attempt 4
 
 The 203 violations of the second and third runs lie beside new wires
-across the die, the most within 2 um of a new cell. The router may not
-move the release wires in an incremental route, so a violation between a
-new wire and a release wire stays. The fourth run lets it route both again.
+across the die, the most within 2 um of a new cell, and some name a supply
+rail. The fourth run shows that routing every net that they name again
+leaves the same count, so they do not come from the order of routing. They
+more likely come from the places of the new cells, whose pins the router
+cannot reach cleanly beside the release wires and rails. That was not
+confirmed, and placing the new cells with more room is the next step.
 Each DRT-1231 stop costs a route of about 25 minutes, and the cause of the
 stop at untouched scan enable pins is not known. Run ``signoff-seventh``'s
 timing ECO round met no such stop with its 81 hold cells.

@@ -96,3 +96,4 @@ eco1-bench-first,2026-12-21,653abea,bench,,,,,,,,"signoff xbar_eco1 --only desig
 eco1-route-first,2026-12-21,uncommitted,eco,,,,,,,,"ECO route with the timing ECO round's fallback: DRT-1231 at two untouched scan enable pins in the third pass, then 54,352 nets cleared; stopped by hand; see eco1.rst"
 eco1-route-second,2026-12-21,uncommitted,eco,,,,,,,,"ECO route clearing only the stopped cells' 8 nets: routed to the end with 203 violations left, unchecked by the stage; stopped by hand"
 eco1-route-third,2026-12-21,5ebc1a7,eco,,,,,203,,,"ECO route clearing the changed nets again on a DRT-1231 stop: the same 203 violations after 64 passes, stage stopped on them"
+eco1-route-fourth,2026-12-21,3427c9c,eco,,,,,203,,,"ECO route that also clears and routes again the 187 nets named by violations: 203 violations after attempts 2 and 3; stopped by hand in attempt 4; see eco1.rst"

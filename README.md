@@ -104,8 +104,8 @@ and the next run's record check compares with it.
 
 - Release 1.2's ECO route has not yet ended without violations. An
   incremental route of the 821 changed nets stops with DRT-1231 at two
-  untouched scan enable pins, and then ends with 203 violations between new
-  and release wires, which the router does not move
+  untouched scan enable pins, and then ends with 203 violations beside the
+  new cells, which routing the nets that they name again does not remove
   ([runs/eco1.rst](runs/eco1.rst)).
 - Release 1.2's `cells_removed` target (1,300, from the patch plan) is
   expected to miss, because the plan counted too little fill under the new
