@@ -139,6 +139,23 @@ Each DRT-1231 stop costs a route of about 25 minutes, and the cause of the
 stop at untouched scan enable pins is not known. Run ``signoff-seventh``'s
 timing ECO round met no such stop with its 81 hold cells.
 
+Two experiments followed on the placed database, outside make, to find the
+cause.
+
+* Release wires over the new cells. Of the 311 new cells, 284 lie under M2
+  wires of unchanged release nets, and a few under M1 wires, 585 nets in
+  all, read from the release DEF. Run ``eco1-route-blocking`` cleared the
+  543 of them that are still in the database and not clock nets, with the
+  changed nets and the two stopped cells' nets, and routed. Its second pass
+  still had 206 violations, and it then stopped with DRT-1231 at another
+  untouched scan pin (``g_port[2].u_input_port.slot_nogate[1][32]``,
+  ``SI``). So wires over the new cells are not the cause either.
+* Every signal net routed again (run ``eco1-route-all``), clock nets kept,
+  as the release 1.0 ECO rounds did after a DRT-1231 stop. This would
+  route all 54,352 signal nets and miss the ``nets_rerouted`` target. It
+  was started to learn whether the placed patch can be routed clean at
+  all, and its outcome is given below if it ended in time.
+
 Targets
 -------
 
