@@ -151,10 +151,18 @@ cause.
   untouched scan pin (``g_port[2].u_input_port.slot_nogate[1][32]``,
   ``SI``). So wires over the new cells are not the cause either.
 * Every signal net routed again (run ``eco1-route-all``), clock nets kept,
-  as the release 1.0 ECO rounds did after a DRT-1231 stop. This would
-  route all 54,352 signal nets and miss the ``nets_rerouted`` target. It
-  was started to learn whether the placed patch can be routed clean at
-  all, and its outcome is given below if it ended in time.
+  as the release 1.0 ECO rounds did after a DRT-1231 stop. It routes all
+  54,352 signal nets and so misses the ``nets_rerouted`` target, and was
+  run to learn whether the placed patch can be routed clean at all. It
+  ended clean after 9 passes and 50 minutes at eight threads (20,885,
+  2,343, 1,576, 28, ..., 2, 0 violations), with no DRT-1231 stop.
+
+So the placed patch routes, and the violations come from routing the
+changed nets against release wires that the incremental route keeps. The
+next step is to make that full route the stage's fallback once the
+incremental attempts have failed, and to list ``nets_rerouted`` as missed
+after the four attempts above. The routed database of the experiment was
+not carried on through the hold rounds, fill, GDS or sign-off.
 
 Targets
 -------
@@ -172,8 +180,8 @@ kept as they were set.
 What did not run
 ----------------
 
-* No ECO database has been finished yet, so there is no GDS, no hand-off
-  view and no timing on extracted parasitics of the ECO.
+* No ECO database has been finished by the stage yet, so there is no GDS,
+  no hand-off view and no timing on extracted parasitics of the ECO.
 * ``signoff run signoff/xbar_eco1.toml`` has run only its ``design`` and
   ``bench`` checks (every bench run passes, with the review's cases) and its
   ``faults`` check (the eight mutants of the patched lines are caught).

@@ -98,3 +98,4 @@ eco1-route-second,2026-12-21,uncommitted,eco,,,,,,,,"ECO route clearing only the
 eco1-route-third,2026-12-21,5ebc1a7,eco,,,,,203,,,"ECO route clearing the changed nets again on a DRT-1231 stop: the same 203 violations after 64 passes, stage stopped on them"
 eco1-route-fourth,2026-12-21,3427c9c,eco,,,,,203,,,"ECO route that also clears and routes again the 187 nets named by violations: 203 violations after attempts 2 and 3; stopped by hand in attempt 4; see eco1.rst"
 eco1-route-blocking,2026-12-21,3427c9c,eco,,,,,206,,,"experiment on the placed ECO database: 543 release nets with wires over new cells cleared with the changed nets; 206 violations in the second pass, then DRT-1231 at g_port[2] slot_nogate[1][32]/SI; see eco1.rst"
+eco1-route-all,2026-12-21,3427c9c,eco,,,,,0,,,"experiment on the placed ECO database: every signal net routed again, clock nets kept: clean after 9 passes in 50 min at 8 threads, no DRT-1231; misses nets_rerouted; see eco1.rst"

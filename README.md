@@ -105,8 +105,9 @@ and the next run's record check compares with it.
 - Release 1.2's ECO route has not yet ended without violations. An
   incremental route of the 821 changed nets stops with DRT-1231 at two
   untouched scan enable pins, and then ends with 203 violations beside the
-  new cells, which routing the nets that they name again does not remove
-  ([runs/eco1.rst](runs/eco1.rst)).
+  new cells, which routing the nets that they name again does not remove.
+  Routing every signal net again ends clean, but misses the
+  `nets_rerouted` target ([runs/eco1.rst](runs/eco1.rst)).
 - Release 1.2's `cells_removed` target (1,300, from the patch plan) is
   expected to miss, because the plan counted too little fill under the new
   cells (1,390 removed in the second route run's placement).
