@@ -16,13 +16,15 @@ close $stream
 # every cell that the stop names. A route can also end with violations
 # between new wires and release wires that it may not move. The next
 # attempt then clears every net that a violation names, release nets
-# included, and routes them again. Six attempts at most. The timing ECO
-# clears every signal net on its first stop instead, which here would route
-# the whole block again for a patch of a few hundred cells. Antennas are
-# repaired after the route. Returns the number of nets routed.
+# included, and routes them again. When that leaves violations too, the
+# next attempt routes every signal net again with the clock nets kept,
+# which ended clean in run eco1-route-all where the incremental attempts
+# kept 203 violations against release wires. Six attempts at most.
+# Antennas are repaired after the route. Returns the number of nets routed.
 proc route_nets { block names } {
   global reports
   set routed [dict create]
+  set ripped 0
   foreach name $names {
     dict set routed $name 1
   }
@@ -70,16 +72,25 @@ proc route_nets { block names } {
       if { $violations == 0 && $markers == 0 } {
         break
       }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if { $net ne "NULL" && ![$net isSpecial] } {
-          lappend clear $name
+      if { $ripped } {
+        foreach net [$block getNets] {
+          if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} } {
+            lappend clear [$net getName]
+          }
+        }
+      } else {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+          set net [$block findNet $name]
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            lappend clear $name
+          }
         }
       }
       if { $attempt >= 6 || [llength $clear] == 0 } {
         error "eco: the route ended with $violations violations ($markers markers), see $reports/6_eco_drc.rpt"
       }
-      puts "eco: route attempt $attempt ended with $violations violations"
+      puts "eco: route attempt $attempt ended with $violations violations[expr {$ripped ? ", every signal net to be routed again" : ""}]"
+      incr ripped
     }
     set cleared 0
     foreach name [lsort -unique $clear] {
