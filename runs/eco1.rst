@@ -159,9 +159,10 @@ cause.
 
 So the placed patch routes, and the violations come from routing the
 changed nets against release wires that the incremental route keeps. The
-next step is to make that full route the stage's fallback once the
-incremental attempts have failed, and to list ``nets_rerouted`` as missed
-after the four attempts above. The routed database of the experiment was
+stage now falls back to that full route once a rip-up attempt has failed
+too (commit f5e9170), which has not yet run inside the stage.
+``nets_rerouted`` is then to be listed as missed after the four attempts
+above. The routed database of the experiment was
 not carried on through the hold rounds, fill, GDS or sign-off.
 
 Targets
