@@ -5,8 +5,7 @@
 # make synth      synthesis (OpenROAD-flow-scripts)
 # make place      floorplan, power grid, scan and placement (own Tcl stages)
 # make ci         what CI runs
-# make eco1       functional ECO 1 (release 1.2) on release 1.1's final database
-# make signoff    every stage of both releases from a clean checkout, then their sign-off runs
+# make signoff    every stage from a clean checkout, then the sign-off run and own checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -14,7 +13,7 @@ THREADS ?= 8
 export THREADS
 
 help:
-	@sed -n '3,10p' Makefile | sed 's/^# //'
+	@sed -n '3,9p' Makefile | sed 's/^# //'
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -141,21 +141,14 @@ gds: $(BACKEND_RESULTS)/6_final.gds
 handoff-views: $(BACKEND_RESULTS)/6_final.gds handoff-readback
 routed-picture: runs/routed.png
 
-# Every stage, then the sign-off runs and the project's own checks
-# Release 1.1 is signed off beside the ECO's build, and the ECO's sign-off
-# follows. Each part prefixes its lines, and a failing verdict of either is
-# returned once both have run. The bump feed points are taken again from the
-# present power grid first, and each run writes its figures to
-# runs/signoff.csv for the next run.
+# Every stage, then the sign-off run and the project's own checks
+# A failing verdict is printed and returned once the own checks have run too.
+# The bump feed points are taken again from the present power grid first,
+# and the run writes its figures to runs/signoff.csv for the next run.
 signoff: place gds handoff-views views power-sources
-	@status=0; \
-	( $(MAKE) --no-print-directory signoff-release THREADS=$(THREADS) 2>&1 | sed -u 's/^/[1.1] /'; exit $${PIPESTATUS[0]} ) & release=$$!; \
-	( $(MAKE) --no-print-directory signoff-$(ECO_NAME) THREADS=$(THREADS) 2>&1 | sed -u 's/^/[$(ECO_NAME)] /'; exit $${PIPESTATUS[0]} ) || status=1; \
-	wait $$release || status=1; \
-	echo "signoff: release 1.1 $$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_OUT).log | tail -1), $(ECO_NAME) $$(grep -o 'SIGNOFF [A-Z]*' $(ECO_SIGNOFF_OUT).log 2>/dev/null | tail -1), exit $$status"; \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff-release THREADS=$(THREADS)
 
-# Sign-off run and own checks of release 1.1 on its present build
+# Sign-off run and own checks on the present build
 signoff-release:
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/xbar.toml --record --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_OUT).log; \

@@ -6,7 +6,7 @@ logs=build/ci
 placed=build/flow/results/asap7/xbar/base/4_place.odb
 bench_threads="${CI_BENCH_THREADS:-6}"
 flow_threads="${THREADS:-8}"
-order=(bench model-check eco1-bench own-checks-selftest eco1-patch-selftest flow place early floorplan floorplan-selftest)
+order=(bench model-check own-checks-selftest flow place early floorplan floorplan-selftest)
 
 rm -rf "${logs}"
 mkdir -p "${logs}"
@@ -36,18 +36,10 @@ not_run() {
   echo "=== ${name}: FAILED, not run: ${reason}"
 }
 
-# Bench, the model cross-check that reads its workload log, then the ECO's
-# bench on the patched copy
+# Bench, then the model cross-check that reads its workload log
 bench_lane() {
   step bench make bench-ci THREADS="${bench_threads}"
   step model-check make model-check
-  step eco1-bench make eco1-bench-ci THREADS="${bench_threads}"
-}
-
-# Self-tests of the own checks and of the ECO's patch check
-selftest_lane() {
-  step own-checks-selftest make own-checks-selftest
-  step eco1-patch-selftest make eco1-patch-selftest
 }
 
 # Flow through placement, then the checks on the placed database
@@ -69,11 +61,11 @@ flow_lane() {
 }
 
 # Start the lanes
-# The bench and the flow take their own thread counts, and the self-tests
+# The bench and the flow take their own thread counts, and the own self-tests
 # run on one thread.
 echo "ci: bench on ${bench_threads} threads, flow on ${flow_threads}, logs in ${logs}"
 bench_lane &
-selftest_lane &
+step own-checks-selftest make own-checks-selftest &
 flow_lane &
 wait
 
