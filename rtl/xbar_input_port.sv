@@ -122,6 +122,8 @@ module xbar_input_port
   logic [SLACK_W-1:0] arrive_slack;
   entry_t arrival;
   logic route_bad;
+  logic clean_head;
+  logic clean_tail;
   logic [SLACK_W-1:0] raw_stamp;
   logic [SLACK_W-1:0] raw_slack;
   logic [SLACK_W-1:0] stamp_match;
@@ -133,6 +135,8 @@ module xbar_input_port
   logic drop_packet;
   logic start_packet;
   logic end_packet;
+  logic start_drop;
+  logic end_drop;
   logic accept;
   logic packet_error;
 
@@ -333,6 +337,10 @@ module xbar_input_port
   assign arrive_tail = checked[TAIL_BIT];
   assign route_bad = route_out[2] & route_out[1];
 
+  // Trust the framing bits only without a double error
+  assign clean_head = arrive_head & ~double_error;
+  assign clean_tail = ~arrive_head & arrive_tail & ~double_error;
+
   // Take the slack from the stamp as read
   assign raw_stamp = read_data[STAMP_LSB +: SLACK_W];
   assign raw_slack = prefix_subtract(raw_stamp, time_base_q);
@@ -373,13 +381,20 @@ module xbar_input_port
   end
 
   // Check framing and route
-  assign start_packet = arrive & arrive_head & ~open_packet;
-  assign end_packet = arrive & ~arrive_head & open_packet & arrive_tail;
-  assign accept = arrive & (arrive_head ? ~open_packet & ~route_bad : open_packet & ~drop_packet);
-  assign packet_error = arrive & ((arrive_head == open_packet) | (start_packet & route_bad));
-  assign arrive_out = arrive_head ? route_out : body_out;
-  assign arrive_slack = arrive_head ? head_slack : body_slack;
-  assign arrival = '{head: arrive_head, tail: arrive_tail, out: arrive_out, slack: arrive_slack};
+  // A double error may sit in the head or tail bit itself. Inside an open packet such a flit is sent as
+  // the packet's last flit, so the output VC is freed, and the VC drops what follows. Outside one it is
+  // dropped and starts a drop. A drop ends at the next clean head or clean tail.
+  assign start_packet = arrive & clean_head & ~open_packet;
+  assign end_packet = arrive & open_packet & clean_tail;
+  assign start_drop = arrive & double_error;
+  assign end_drop = arrive & drop_packet & clean_tail;
+  assign accept = arrive & (open_packet ? ~clean_head : clean_head & ~route_bad);
+  assign packet_error = arrive & ~double_error
+                      & (open_packet ? arrive_head : (arrive_head ? route_bad : ~drop_packet));
+  assign arrive_out = open_packet ? body_out : route_out;
+  assign arrive_slack = open_packet ? body_slack : head_slack;
+  assign arrival = '{head: ~open_packet, tail: arrive_tail | (open_packet & double_error), out: arrive_out,
+                     slack: arrive_slack};
 
   // Update framing per VC
   for (genvar v = 0; v < NUM_VC; v++) begin : g_framing
@@ -390,9 +405,12 @@ module xbar_input_port
             in_packet[v] <= 1'b0;
             dropping[v] <= 1'b0;
           end else if (start_packet) begin
-            in_packet[v] <= ~arrive_tail;
+            in_packet[v] <= ~arrive_tail & ~route_bad;
             dropping[v] <= ~arrive_tail & route_bad;
-          end else if (end_packet) begin
+          end else if (start_drop) begin
+            in_packet[v] <= 1'b0;
+            dropping[v] <= 1'b1;
+          end else if (end_packet | end_drop) begin
             in_packet[v] <= 1'b0;
             dropping[v] <= 1'b0;
           end
