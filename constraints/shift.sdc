@@ -14,9 +14,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Hold scan shift on, so that every flop takes its scan input and every clock gate is open through its test pin
-set_case_analysis 1 [get_ports scan_en]
-
 # Group ports
 set core_ports {p0_* p1_* p2_* p3_* p4_* p5_* time_base* node_id* rst_n scan_en}
 set core_scan_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}

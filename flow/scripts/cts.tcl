@@ -126,9 +126,9 @@ foreach clock {clk hclk} {
 close $out
 
 # Buffer the scan enable
-# Both modes hold scan_en constant, so repair_design saw no slew on its
-# 12,256 pins and left them on one net. The case analysis is lifted for
-# this repair only.
+# Func holds scan_en constant, so repair_design sees no slew on its 12,256
+# pins there. The case analysis is lifted for this repair only. Its setup
+# and hold are timed in shift.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
@@ -151,8 +151,8 @@ report_tns
 
 
 # Repair hold in scan shift
-# In func the scan inputs are cut by case analysis, so the hold paths of the
-# chains show only under the shift constraints.
+# In func the scan inputs and scan_en are cut by case analysis, so the hold
+# paths of the chains and of scan_en show only under the shift constraints.
 read_sdc $::env(SHIFT_SDC)
 estimate_parasitics -placement
 puts "cts: shift before hold repair"
