@@ -44,15 +44,24 @@ set_input_delay {*}$bus -min 0 $inputs
 set_output_delay {*}$bus -max 3000 $outputs
 set_output_delay {*}$bus -min 0 $outputs
 
+# clk and hclk: scan enable
+# scan_en reaches the scan flops and clock gates of both clocks, and the tester gives the clocks no fixed phase,
+# so it takes the same budget against hclk as against clk. Hold is timed against the register's own clock only,
+# because hold between the clocks is skipped below.
+set_input_delay {*}$bus -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
+
 # clk and hclk: AHB bridge crossing
 # No chain crosses between the clocks, because chain 7 holds only hclk flops. The bridge's functional paths
 # still join them, and the tester gives the two clocks no fixed phase, so they keep the functional bound.
 
-# Bound clk to hclk at 1 ns, as in functional mode, because the tester drives the clocks without a fixed phase
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Bound clk registers to hclk at 1 ns, as in functional mode, because the tester drives the clocks without a fixed phase
+# The bound starts at registers, so that scan_en's clk budget is not bounded against hclk registers, which its
+# hclk budget times.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 
-# Bound hclk to clk at 1 ns, as in functional mode, because the tester drives the clocks without a fixed phase
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Bound hclk registers to clk at 1 ns, as in functional mode, because the tester drives the clocks without a fixed phase
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 
 # Skip hold from clk to hclk, because the clocks have no phase relation in shift either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

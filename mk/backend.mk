@@ -160,3 +160,18 @@ signoff-release:
 	  exit $$status
 
 .PHONY: signoff-release
+
+# Scan enable timing in shift at the slow and fast corners
+# Each corner is timed in a session of its own, with sign-off's parasitics.
+# SCAN_ENABLE_SIGNOFF can point at another run's sign-off folder.
+SCAN_ENABLE_SIGNOFF ?= $(SIGNOFF_OUT)
+.PHONY: scan-enable-report
+scan-enable-report:
+	@mkdir -p $(BACKEND_REPORTS)
+	@for corner in SS FF; do \
+	  OWN_ODB=$(BACKEND_RESULTS)/6_final.odb OWN_CORNER=$$corner OWN_SPEF=$(SCAN_ENABLE_SIGNOFF)/parasitics/$$corner.spef \
+	    openroad -no_init -no_splash -exit -threads 1 -log $(BACKEND_REPORTS)/scan_enable_$$corner.txt \
+	    scripts/scan_enable_timing.tcl > /dev/null || exit 1; \
+	  grep -E '^(FAIL|scan_enable_timing:)' $(BACKEND_REPORTS)/scan_enable_$$corner.txt; \
+	  ! grep -q '^FAIL' $(BACKEND_REPORTS)/scan_enable_$$corner.txt || exit 1; \
+	done

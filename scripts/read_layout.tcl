@@ -1,7 +1,8 @@
 # Layout for the own checks
 # OWN_ODB names a database. A DEF (OWN_DEF) or a netlist (OWN_VERILOG) with
 # the kit's LEFs serves the self-tests. Set read_timing_libraries to 1 before
-# sourcing this file to load the slow corner's Liberty.
+# sourcing this file to load a corner's Liberty, the slow one unless
+# timing_corner names another (FF, TT).
 if { [info exists ::env(PLATFORM_DIR)] } {
   set platform $::env(PLATFORM_DIR)
 } else {
@@ -10,13 +11,16 @@ if { [info exists ::env(PLATFORM_DIR)] } {
 if { ![info exists read_timing_libraries] } {
   set read_timing_libraries 0
 }
+if { ![info exists timing_corner] } {
+  set timing_corner SS
+}
 
-# Read the slow corner's Liberty
+# Read the corner's Liberty
 if { $read_timing_libraries } {
   source $platform/liberty_suppressions.tcl
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${timing_corner}_nldm_*.lib*] {
         read_liberty $lib
       }
     }
