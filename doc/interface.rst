@@ -10,25 +10,26 @@ plan.
 Revisions
 ---------
 
-Two revisions of the block exist. They differ only in what happens to a head
-flit read with a double error, and in the value of ``ID``.
+Two revisions of the block exist, with the same ports. This page describes
+release 1.2, and the table gives where release 1.1 differs.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ``ID``
-     - Head flit read with a double error
+     - Differences
    * - Release 1.1
      - 0x5842_0100
-     - Used as read and forwarded
-   * - Release 1.2 (ECO 1)
+     - Every flit read with a double error is forwarded as read
+   * - Release 1.2
      - 0x5842_0101
-     - Dropped with the rest of its packet
+     - A flit read with a double error stays inside its packet. Such a head
+       is dropped with what follows, such a flit inside a packet ends the
+       packet at the output, and a drop ends at the next clean head or clean
+       tail (see Framing). ``scan_en`` is timed in mode ``shift``
 
-Software can tell the revisions apart only by ``ID``. Pins, timing and the
-hand-off views other than the netlist, the layout and the timing views are
-the same.
+Software can tell the revisions apart only by ``ID``.
 
 Parameters
 ----------
@@ -216,11 +217,22 @@ Ports
      -
      - Scan chain outputs
 
+``pN_tx_vc`` and ``pN_tx_flit`` have no meaning while ``pN_tx_valid`` is
+low. ``ahb_hreadyout`` is high outside the data phase of a transfer to this
+block.
+
 Every output is driven by a flip-flop. Every input goes into a flip-flop
-before any logic, except ``pN_rx_valid``, which also enables the clock gate
-of the rx data bits, and the AHB address-phase controls (``ahb_hsel``,
-``ahb_hready``, ``ahb_htrans``), which must decide the registered
-``ahb_hreadyout`` at the edge that ends the address phase.
+before any logic, with these exceptions:
+
+* ``pN_rx_valid`` also enables the clock gate of the rx data bits.
+* ``rst_n`` also clears the rx valid, rx credit, tx valid and tx credit
+  registers through a gate in the cycle that samples it, so that the links
+  are quiet from the second cycle in reset.
+* ``pN_tx_credit`` passes that gate before its register, as ``pN_rx_valid``
+  does.
+* The AHB address-phase controls (``ahb_hsel``, ``ahb_hready``,
+  ``ahb_htrans``) must decide the registered ``ahb_hreadyout`` at the edge
+  that ends the address phase.
 
 Flit format
 -----------
@@ -307,7 +319,8 @@ never returns more credits than it took.
 Flits of different VCs interleave freely on a link. Within a VC, the flits
 of one packet are contiguous and in order, and the switch keeps the order of
 the flits of each input VC. An output VC belongs to one input from the head
-of a packet until its tail.
+of a packet until its last flit, which is its tail unless a double error
+ends the packet earlier (see Framing).
 
 Normal operation
 ----------------
@@ -334,7 +347,8 @@ makes a second offer, of its best eligible flit for any other output. Every
 output first grants among the first offers it receives. An output with no
 first offer grants among the second offers. A second offer is withdrawn, and
 its output sends nothing in that cycle, when the same input's first offer is
-granted.
+granted. A withdrawn grant moves no round-robin pointer, takes no bandwidth
+credit and is not counted in ``TX_COUNT``.
 
 Offers are ranked by these keys, in turn:
 
@@ -386,7 +400,8 @@ Each fault sets a bit in ``FAULT``. A flit that the table says is dropped is
 not sent on any output. The bit is set in the cycle after the check that
 finds the fault: the buffer write for ``LINK``, the buffer read for
 ``SEC``, ``DED`` and ``PKT``, and the credit input register for
-``CREDIT``.
+``CREDIT``. The ``PKT`` rows are for flits without a double error, and a
+flit with one never sets ``PKT``.
 
 .. list-table::
    :header-rows: 1
@@ -408,26 +423,24 @@ finds the fault: the buffer write for ``LINK``, the buffer read for
      - Head, tail, stamp and route bits corrected before use. Flit forwarded
        unchanged
      - ``SEC`` of port N
-   * - Double error on a body or tail flit, or on a head inside a packet
+   * - Double error
      - Buffer read
-     - Flit used as read. A body or tail flit is forwarded unchanged, and a
-       head inside a packet is dropped as in the framing row below
-     - ``DED`` of port N, and ``PKT`` for a head inside a packet
-   * - Double error on a head that starts a packet
-     - Buffer read
-     - Release 1.1: as the row above, so the flit is forwarded as read.
-       Release 1.2: dropped as a head with route value 6 or 7, so the packet
-       is dropped up to and including the flit read as its tail. Where the
-       error hits the head or tail bit, the cases below apply
-     - ``DED`` of port N. Release 1.2 never sets ``PKT`` for the head itself,
-       whatever its route field reads
+     - Head, tail and route bits not used. Inside a packet the flit is
+       forwarded unchanged as the packet's last flit, and elsewhere it is
+       dropped. The VC then drops what follows up to the next clean head or
+       clean tail
+     - ``DED`` of port N
    * - Route value 6 or 7 on a head
      - Buffer read
      - The whole packet is dropped, up to and including its tail
      - ``PKT`` of port N
-   * - Head flit inside a packet, or body or tail flit outside one
+   * - Head flit inside a packet
      - Buffer read
-     - Flit dropped. The VC's packet state is unchanged
+     - Flit dropped. The VC's framing state is unchanged
+     - ``PKT`` of port N
+   * - Body or tail flit outside a packet, on a VC that is not dropping
+     - Buffer read
+     - Flit dropped
      - ``PKT`` of port N
    * - Credit on ``pN_tx_credit`` that would lift a counter above ``DEPTH``
      - tx credit
@@ -437,81 +450,154 @@ finds the fault: the buffer write for ``LINK``, the buffer read for
 The credit of every flit that reached the input buffer is returned upstream,
 whether the flit is later sent or dropped.
 
-Double errors on heads
-~~~~~~~~~~~~~~~~~~~~~~
+Framing
+~~~~~~~
+
+Each input VC is idle, in a packet or dropping. It is in a packet from the
+head that it accepts until the packet's last flit, and dropping from the
+flit that starts a drop until the flit that ends it. A core reset makes
+every VC idle. A flit is clean when it is read without a double error. The
+switch uses the head, tail and route bits of a clean flit after correcting
+any single error, and never uses those of a flit with a double error. A
+clean body flit has the head bit 0 and the tail bit 0, and a clean tail flit
+the head bit 0 and the tail bit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Flit read
+     - Outcome
+     - Next state
+     - ``PKT``
+   * - Idle
+     - Clean head, route value 0 to 5
+     - Accepted
+     - In a packet, or idle if its tail bit is set
+     - No
+   * - Idle
+     - Clean head, route value 6 or 7
+     - Dropped
+     - Dropping, or idle if its tail bit is set
+     - Yes
+   * - Idle
+     - Clean body or tail flit
+     - Dropped
+     - Idle
+     - Yes
+   * - Idle
+     - Any flit with a double error
+     - Dropped
+     - Dropping
+     - No
+   * - In a packet
+     - Clean body flit
+     - Forwarded
+     - In a packet
+     - No
+   * - In a packet
+     - Clean tail flit
+     - Forwarded
+     - Idle
+     - No
+   * - In a packet
+     - Clean head
+     - Dropped
+     - In a packet
+     - Yes
+   * - In a packet
+     - Any flit with a double error
+     - Forwarded unchanged to the packet's output as its last flit
+     - Dropping
+     - No
+   * - Dropping
+     - Clean head, route value 0 to 5
+     - Accepted
+     - In a packet, or idle if its tail bit is set
+     - No
+   * - Dropping
+     - Clean head, route value 6 or 7
+     - Dropped
+     - Dropping, or idle if its tail bit is set
+     - Yes
+   * - Dropping
+     - Clean body flit
+     - Dropped
+     - Dropping
+     - No
+   * - Dropping
+     - Clean tail flit
+     - Dropped
+     - Idle
+     - No
+   * - Dropping
+     - Any flit with a double error
+     - Dropped
+     - Dropping
+     - No
+
+A flit forwarded as the last flit of its packet frees the output VC as a
+tail does, although its own head and tail bits may read otherwise.
+``DED`` is set for every flit with a double error, in every state.
+
+Double errors
+~~~~~~~~~~~~~
 
 A double error is detected but not corrected, so the head, tail, stamp and
-route bits of the flit can all be wrong. In release 1.1 such a head is used
-as read, so its packet can leave on the wrong output or merge into another
-packet on the same output VC, in any class. Release 1.2 drops it instead.
-
-A head that starts a packet is a flit whose head bit, as read, is 1 while no
-packet is open on its VC. In release 1.2, when it has a double error, it is
-dropped exactly as a head with route value 6 or 7, and the tail bit as read
-decides where the drop ends. The following cases follow from that rule.
+route bits of the flit can all be wrong. The framing rule keeps such a flit
+inside its packet. The clean packets after it on the same input VC are
+delivered, other inputs wait for the output VC no longer than behind a clean
+packet of the same length, and a packet either reaches its receiver with
+the flit that holds the error or does not arrive at all. The cases below
+follow from the rule for a VC that carries well-formed packets, each with
+two bits flipped in one flit.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Release 1.2 outcome
-   * - Two bits flipped in a head's payload, stamp, route or check bits
-     - Head and the rest of its packet dropped, up to and including its tail.
-       ``DED`` set once, for the head
-   * - One-flit packet with a double error
-     - The flit is dropped. ``DED``
-   * - Head bit of a head flipped to 0
-     - The flit is read as a body flit outside a packet, so it and every
-       following flit of its packet are dropped one by one under the framing
-       rule. ``DED`` and ``PKT``
-   * - Tail bit of a multi-flit head flipped to 1
-     - The head alone is dropped. Its body and tail flits then arrive outside a
-       packet and are dropped under the framing rule. ``DED`` and ``PKT``
-   * - Tail bit of a one-flit packet flipped to 0
-     - The VC stays in the dropping state. Every later head on the VC arrives
-       inside a packet and is dropped with ``PKT``, one-flit packets included,
-       and the drop ends only at the next tail flit of a packet of two or more
-       flits, or at a core reset. ``DED`` and ``PKT``. Release 1.1 also drops
-       the later heads, but forwards the flit and the later packets' body
-       and tail flits behind it. A route value of 6 or 7 on such a flit
-       gives the release 1.2 outcome in both releases
-   * - Head bit of a body flit flipped to 1
-     - A head inside a packet, dropped under the framing rule. ``DED`` and
-       ``PKT``. The packet stays open, its later flits are forwarded, and the
-       receiver gets it one flit short, with no flit that carries the double
-       error
-   * - Tail bit of a body flit flipped to 1
-     - Forwarded as a tail, so the packet ends early at the receiver. The
-       flits after it arrive outside a packet and are dropped one by one
-       under the framing rule. ``DED`` and ``PKT``
-   * - Tail bit of a tail flit flipped to 0
-     - Forwarded as a body flit, so the packet stays open and keeps its output
-       VC. The next head on the VC is dropped with ``PKT`` as a head inside a
-       packet, and its body and tail flits are forwarded behind the open
-       packet to that packet's output, where the tail closes it. ``DED`` and
-       ``PKT``
-   * - Any other double error on a body or tail flit
-     - Forwarded unchanged, as in release 1.1. ``DED``
-   * - Heads lost on two inputs in the same cycle
-     - Each input drops its own packet. Every other VC and port carries on
-   * - Head lost while another input's packet holds the output VC that its
-       bits point to
-     - The lost head never requests an output, so the packet that holds the
-       VC is not affected
-   * - Lost head that is the first flit written after a core reset ends
-     - Dropped with its packet as at any other time
-   * - Core reset in the middle of a dropped packet
+     - Outcome
+   * - Double error in the head of a packet of two or more flits, in any of
+       its bits (head or tail bit included)
+     - The head and the rest of its packet are dropped, up to and including
+       its tail, which ends the drop. ``DED``
+   * - Double error in a one-flit packet, in any of its bits (tail bit
+       flipped to 0 included)
+     - The flit is dropped. The next clean head ends the drop and is
+       accepted, so no other packet is lost. ``DED``
+   * - Double error in a body flit, in any of its bits (head bit or tail bit
+       flipped to 1 included)
+     - Forwarded unchanged to the packet's output as its last flit, so the
+       output VC is freed after it. The rest of the packet is dropped up to
+       and including its tail, which ends the drop. ``DED``
+   * - Double error in a tail flit, in any of its bits (tail bit flipped to
+       0 or head bit flipped to 1 included)
+     - Forwarded unchanged as the packet's last flit, so the output VC is
+       freed after it. The next clean head ends the drop and is accepted, so
+       no other packet is lost. ``DED``
+   * - Route value 6 or 7 read in a flit with a double error
+     - The route bits are not used, so the outcome is as for any other
+       route value, and ``PKT`` is not set
+   * - Double error in a flit that arrives while the VC is dropping
+     - The flit is dropped and the drop carries on. ``DED``
+   * - Double errors on two inputs in the same cycle
+     - Each input deals with its own flit as above. Every other VC and port
+       carries on
+   * - Double error in a head while another input's packet holds the output
+       VC that its route bits point to
+     - The head never requests an output, so the packet that holds the VC
+       is not affected
+   * - Double error in the first flit written after a core reset ends
+     - Dropped, with what follows, as at any other time
+   * - Core reset in the middle of a drop
      - The reset ends the drop together with every packet in the switch.
        The first head after the reset starts a packet normally
 
-Every flit in these cases reached the input buffer, so its credit is returned
-upstream. A double error in a body or tail flit still reaches the end
-receiver, which must discard a packet that holds a flit with a double error.
-Where the error hits the head or tail bit of a body or tail flit, the switch
-can end a packet early, keep it open or drop one of its flits, as the table
-gives. Release 1.2 leaves these cases as they are in release 1.1, because
-the switch never changes a flit and so cannot close an output packet that
-it has opened.
+Every flit in these cases reached the input buffer, so its credit is
+returned upstream. A forwarded flit with a double error leaves the switch
+unchanged, so every switch after it reads the same error and ends the
+packet at the same flit. The end receiver must do the same and discard the
+packet.
 
 Registers
 ---------
@@ -575,8 +661,8 @@ ignored.
 
 ``ahb_irq`` is high while any bit of ``FAULT & IRQ_EN`` is set. It follows
 the register within 4 hclk cycles plus 2 clk cycles, whether or not the
-bus is active. A write that clears the last enabled fault ends with
-``ahb_irq`` already low.
+bus is active. A write to ``FAULT`` or ``IRQ_EN`` that leaves no enabled
+fault set ends with ``ahb_irq`` already low.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -624,7 +710,10 @@ sets the register file to its reset values.
 * A flit on the rx pins, or a credit on ``pN_tx_credit``, in a cycle in
   reset is ignored. A flit in the first cycle after reset is accepted, and
   so is a credit, which then overflows its full counter (``CREDIT``).
-* An AHB transfer that overlaps the reset ends with ERROR, as listed above.
+* An AHB transfer whose access has not taken place when the reset begins
+  ends with ERROR. One whose access took place before it may end with either
+  response. A read that ends with OKAY returns the value from before the
+  reset, and the reset undoes whatever a write did.
 
 AHB reset (``ahb_hresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,6 +727,8 @@ reset of either domain alone never repeats an earlier access and never
 starts one that the bus did not request.
 
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low during the AHB reset.
+``ahb_irq`` is low from the second cycle in the AHB reset until the first
+cycle after it, and then follows ``FAULT & IRQ_EN`` again.
 
 Clock gating and power
 ----------------------

@@ -727,132 +727,56 @@ flow step, as the review table says.
      - Every input VC streaming to random outputs in three phases, some
        output VCs returning credits late
 
-Functional ECO 1
-----------------
+Release 1.2
+-----------
 
-Release 1.2 is release 1.1 with one functional change, made as an ECO on
-release 1.1's routed database. Its reason is a containment gap in the fault
-table of release 1.1. A head flit read with a double error was used as read,
-so its route, head, tail and stamp bits could be wrong, and the packet could
-leave on the wrong output or merge into another packet on the same output
-VC, in any class, ASIL-D included. The receiver that gets it is then not the
-packet's own, so leaving the case to the end receiver does not contain it.
-Release 1.2 drops such a head with the rest of its packet and sets ``DED``.
-The interface page gives the outcome of every case. ``ID`` becomes
-0x5842_0101.
+Release 1.2 keeps a double error inside the packet that it hits, and times
+``scan_en`` in mode ``shift``. It is a new layout from the changed RTL with
+release 1.1's floorplan, pin placement and flow scripts. ``ID`` reads
+0x5842_0101. The interface page gives the outcome of every double-error case.
 
-Change
-~~~~~~
+Double errors
+~~~~~~~~~~~~~
 
-The input port already drops a packet whose head has route value 6 or 7
-(``route_bad``). The ECO widens that term to ``head_lost = route_bad |
-double_error`` in three places of the framing logic:
+A double error can sit in the head or tail bit of the flit itself, so the
+input port takes those bits at face value only from a flit without one
+(``clean_head``, ``clean_tail``). Each input VC is idle, open or dropping,
+held in ``in_packet[v]`` and ``dropping[v]``, which are never both set.
 
-* ``accept`` refuses a head that starts a packet when ``head_lost`` is set,
-  so the flit never enters a staging slot.
-* ``dropping[v]`` is loaded with ``~arrive_tail & head_lost``, so the rest of
-  the packet is dropped up to its tail.
-* ``packet_error`` becomes ``arrive & ((arrive_head == open_packet) |
-  (start_packet & route_bad & ~double_error))``. Only the route term is
-  masked, so the lost head raises ``DED`` alone, while a framing error with
-  a double error still raises both.
+* In an open packet, a flit with a double error is accepted as the packet's
+  last flit. Its staging entry is a tail with the packet's output and slack,
+  so the allocator frees the output VC when it leaves, and the VC starts a
+  drop.
+* Outside an open packet, a flit with a double error is dropped and starts
+  a drop, whatever its head and tail bits read.
+* A drop ends at the next clean head, which starts its packet as from idle,
+  or at the next clean tail.
+* ``PKT`` is raised only for clean flits: a head inside an open packet, a
+  body or tail flit on an idle VC, and a head with route value 6 or 7.
 
-The head, tail and route bits are taken as read, exactly as for a route
-value of 6 or 7, because a double error cannot be corrected. The credit path,
-the staging data, the allocator and the outputs are unchanged.
+A staging entry's head bit is now ``~open_packet`` and its output and slack
+are selected by ``open_packet``, a register, instead of by the corrected head
+bit. Its tail bit is ``arrive_tail | (open_packet & double_error)``. The
+staging data, the credit path, the allocator and the outputs are unchanged.
 
-Registers whose next state changes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``double_error`` is a non-zero syndrome with even overall parity, ready at
+about the time that the corrected head and tail bits are. The worst setup
+path of release 1.1 (port 5's macro read through the SEC-DED check into a
+staging data slot, +16.0 ps at SS in run ``signoff-seventh``) loads the data
+slots on every arrival and does not pass the new terms. The slot valid bits,
+the tail bit, ``in_packet``, ``dropping`` and ``fault_pkt`` take one or two
+more gate levels. In release 1.1 the slot valid bits had 46.0 ps from a
+macro read, ``dropping`` 52.3 ps and ``fault_pkt`` 76.7 ps at SS (timed on
+release 1.1's database with the parasitics of run ``signoff-seventh``), and
+the head bit and slot output select become earlier.
 
-.. list-table::
-   :header-rows: 1
+Scan enable
+~~~~~~~~~~~
 
-   * - Register
-     - Per input port
-     - In the block
-     - Through
-   * - Staging slot valid bits (``g_stage[v].valid``)
-     - 9
-     - 54
-     - ``accept``
-   * - ``dropping[v]``
-     - 3
-     - 18
-     - ``head_lost``
-   * - ``fault_pkt``
-     - 1
-     - 6
-     - ``packet_error``
-   * - Bridge read data bit 0 (``response_rdata_q[0]``)
-     -
-     - 1
-     - ``ID`` value
-
-No register is added or removed, so the scan chains, the clock gates and
-the clock tree stay as they are. The slot valid bits stay behind the port's
-region gate, and ``dropping`` behind its bank gate. The region enable is the
-same function of the same registers (``~reset_n``, ``rx_valid_q``, the read
-in flight, the buffer counts, the first slot's valid bit and ``in_packet``),
-and a core reset opens it. Its value differs from release 1.1 only in that
-a lost head does not fill a slot, exactly as a head with route value 6 or 7
-in release 1.1, so the region can close one cycle after the read. The
-credit output is the read-in-flight register, which clears at the edge that
-ends the read cycle while the region is still open, and the fault pulses sit
-on the ungated clock, so nothing is left to load after the region closes. The
-idle and partial runs send no errors, so their gating is the same.
-
-Timing
-~~~~~~
-
-``double_error`` is a non-zero syndrome with even overall parity. It is
-ready at about the time that ``route_bad`` is, because the correction of the
-route bits waits for the same parity. The new term therefore adds one OR level where ``route_bad``
-enters ``accept``. The worst setup path of release 1.1 (port 5's macro read
-through the SEC-DED check into a staging data slot, +16.0 ps at SS in run
-``signoff-seventh``) does not pass ``accept``, because the data slots load
-every arrival and only the valid bits follow ``accept``. The valid bits,
-``dropping`` and ``fault_pkt`` are the endpoints that the term can slow, and
-their slack in release 1.1 bounds what the ECO can spend. The table gives
-the worst setup slack at SS from a macro read of the same port to each group,
-timed on release 1.1's database with sign-off's parasitics of run
-``signoff-seventh``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoints
-     - Worst slack from a macro read
-     - Port
-   * - Staging slot valid bits
-     - 46.0 ps
-     - 0
-   * - ``dropping[v]``
-     - 52.3 ps
-     - 5
-   * - ``fault_pkt``
-     - 76.7 ps
-     - 5
-
-One OR level costs about 20 ps at SS, so the term fits without restructuring.
-The worst path into a valid bit from any start point is 33.1 ps, through the
-allocator's pop, which the ECO does not touch. Timing repair in the ECO works
-on the new cells' paths only, with the timing ECO round's 5 ps hold margin.
-
-Patch
-~~~~~
-
-No tool computes a functional patch, so the ECO derives it from synthesis.
-The patched RTL is synthesized with the release's script and settings. A
-random simulation of both netlists, with the registers, macros and inputs as
-free variables and ``scan_en`` at 0, finds the registers whose next state
-differs, and the new netlist's cone of each such register is copied back to
-the first nets that already exist in the release netlist. The release gates
-that drive nothing after the rewiring are removed. Sign-off's equivalence
-check then compares the final netlist with the new synthesized netlist,
-register by register.
-
-The new logic is a few gates a port, on top of whatever part of the
-``accept`` cone synthesis restructures, so the plan allows up to 50 new
-gates a port. New cells are placed in free sites beside the cells they
-connect to, with every release cell locked, and only the changed nets are
-routed again.
+Mode ``func`` holds ``scan_en`` at 0 by case analysis, and mode ``shift``
+does not hold it, so its paths through the buffer tree to every scan
+flip-flop's SE pin and every clock gate's test pin are timed there, with the
+outside share of 3.0 ns that every port has in ``shift``, at 10 ns. The clock
+tree stage buffers the net for slew with the case analysis lifted, and
+repairs hold in ``shift`` with the chains, so a hold race between the tree
+and early clock branches is repaired in the same step.

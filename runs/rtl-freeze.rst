@@ -50,16 +50,22 @@ added far fewer buffers than the first routed run's 15 ps margin.
 Changes after the freeze
 ------------------------
 
-The frozen RTL is release 1.1's, and ``rtl/`` stays as it is so that make
-still rebuilds that release. The one functional change since is ECO 1
-(release 1.2), kept as a patch in ``eco/`` that make applies to a copy under
-``build/eco1/src``.
+Releases 1.0 and 1.1 carry the frozen RTL of commit 7ebaf66. Release 1.2 changes
+the input port's framing logic and the ``ID`` value (commit 98bae21).
 
-Its reason is a containment gap in the fault table of release 1.1. A head
-flit read with a double error was used as read, so its packet could leave on
-the wrong output or merge into another packet on the same output VC, in any
-class, ASIL-D included. The receiver that got it was then not the packet's
-own, so leaving the case to the end receiver did not contain it. Release 1.2
-drops such a head with the rest of its packet and sets ``DED``, and ``ID``
-reads 0x5842_0101. The plan's section on the ECO gives the change, and
-``runs/eco1.rst`` the run.
+Its reason is a containment gap in the fault table of release 1.1, which used
+the head, tail and route bits of a flit read with a double error as read. A
+head could leave on the wrong output or merge into another packet at one
+output VC, in any class. A tail bit cleared by the error held the output VC
+until some later packet closed it, or left the input VC dropping every later
+one-flit packet, and a head bit set in a body flit delivered the packet one
+flit short with no flit in error. Each of these blocked or lost other
+sources' traffic without bound, or handed a corrupted packet to its receiver
+as a good one.
+
+Release 1.2 was first planned as ECO 1 on release 1.1's database, which
+dropped a head with a double error. That ECO did not route clean
+incrementally (``runs/eco1.rst``), and its rule left the tail-bit cases
+open, so release 1.2 is laid out again from the changed RTL with the full
+containment rule (the plan's release 1.2 section). The ECO's scripts and
+patches stay under ``eco/`` and run at commit d044cc8.
