@@ -275,8 +275,10 @@ proc macro_gate_clock { macro_pin } {
 # sink leaves its clock gate, and other registers stay where the tree
 # builder put them. A tap qualifies only within the given distance of the
 # sink, because sinks joined to a distant tap had a clock slew of 132 ps at
-# TT, against 60 ps.
-proc lift_late_sinks { rounds cap max_distance } {
+# TT, against 60 ps. A tap takes at most per_net moved sinks in all rounds,
+# because 100 moved sinks on one clock gate's output gave a clock slew of
+# 471 to 574 ps at SS.
+proc lift_late_sinks { rounds cap max_distance per_net } {
   set port_registers [dict create]
   foreach cell [concat [get_fanout -flat -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
                   [get_fanin -flat -to [all_outputs] -startpoints_only -only_cells]] {
@@ -293,6 +295,7 @@ proc lift_late_sinks { rounds cap max_distance } {
     }
   }
   set moved_total 0
+  set net_moves [dict create]
   for { set round 1 } { $round <= $rounds } { incr round } {
     set moves {}
     foreach clock {clk hclk} {
@@ -353,7 +356,15 @@ proc lift_late_sinks { rounds cap max_distance } {
           set current $input
         }
         if { $best ne "" } {
-          lappend moves [list $pin $best]
+          set target [get_full_name [get_nets -of_objects $best]]
+          set count 0
+          if { [dict exists $net_moves $target] } {
+            set count [dict get $net_moves $target]
+          }
+          if { $count < $per_net } {
+            dict set net_moves $target [expr {$count + 1}]
+            lappend moves [list $pin $best]
+          }
         }
       }
       puts [format "cts: lift round %d, %s register mean %.1f ps, %d late sinks" $round $clock $mean [llength $late]]
