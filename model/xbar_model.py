@@ -17,7 +17,7 @@ STAMP_LSB = 102
 ROUTE_LSB = 54
 DATA_MASK = (1 << 120) - 1
 
-ID_VALUE = 0x5842_0100
+ID_VALUE = 0x5842_0101
 FAULT_MASK = 0x3FFF_FFFF
 RATE_MASK = 0x1FF
 
@@ -408,32 +408,56 @@ class SwitchModel:
     # Buffer read side, taken in input VC order
     def read_flit(self, port, vc, flit, cycle):
         decoded = decode(flit)
+        state = self.state[(port, vc)]
         if decoded.kind == "single":
             self.fault("SEC", port, cycle, None, "single error", vc)
         elif decoded.kind == "double":
             self.fault("DED", port, cycle, None, "double error", vc)
+            self.read_damaged(port, vc, flit, cycle, state)
+            return
         data = decoded.data
-        state = self.state[(port, vc)]
         head = is_head(data)
         tail = is_tail(data)
-        if head and state.in_packet:
-            self.dropped += 1
-            self.fault("PKT", port, cycle, None, "head inside a packet", vc)
+
+        # Take a clean flit inside an open packet
+        if state.in_packet:
+            if head:
+                self.dropped += 1
+                self.fault("PKT", port, cycle, None, "head inside a packet", vc)
+                return
+            state.in_packet = not tail
+            self.queues[(port, vc)].append(Expected(flit, vc, state.output, False, tail, cycle))
             return
-        if not head and not state.in_packet:
+
+        # Take a clean body or tail flit while idle or dropping
+        if not head:
             self.dropped += 1
-            self.fault("PKT", port, cycle, None, "body or tail outside a packet", vc)
-            return
-        if head:
-            state.output = route_field(data, self.node_id)
-            state.dropping = state.output >= NUM_PORTS
             if state.dropping:
-                self.fault("PKT", port, cycle, None, f"route value {state.output}", vc)
-        state.in_packet = not tail
-        if state.dropping:
-            self.dropped += 1
+                state.dropping = not tail
+            else:
+                self.fault("PKT", port, cycle, None, "body or tail outside a packet", vc)
             return
-        self.queues[(port, vc)].append(Expected(flit, vc, state.output, head, tail, cycle))
+
+        # Take a clean head, which ends any drop
+        route = route_field(data, self.node_id)
+        if route >= NUM_PORTS:
+            self.dropped += 1
+            self.fault("PKT", port, cycle, None, f"route value {route}", vc)
+            state.dropping = not tail
+            return
+        state.output = route
+        state.in_packet = not tail
+        state.dropping = False
+        self.queues[(port, vc)].append(Expected(flit, vc, route, True, tail, cycle))
+
+    def read_damaged(self, port, vc, flit, cycle, state):
+        """A flit with a double error: its head, tail and route bits are never used."""
+        if state.in_packet:
+            self.queues[(port, vc)].append(Expected(flit, vc, state.output, False, True, cycle))
+        else:
+            self.dropped += 1
+        state.in_packet = False
+        state.dropping = True
 
     def settle(self, port, vc, cycle):
         """A forwarded flit proves that every earlier flit of its input VC was read."""
@@ -559,6 +583,34 @@ def class_vc(cls, num_vc):
     return num_vc - 1
 
 
+def damaged_case(num_vc, port, route, length, hit, bits, clean, other):
+    """Replay one double-error case at node 2 on VC 0, flits in consecutive cycles from cycle 1.
+
+    Flit hit of the damaged packet from port has the given bits flipped. clean lists the lengths of the
+    packets behind it on the same VC, for output 1 where the route is not a port, and other then sends a
+    one-flit packet to the same output VC. Every forwarded flit is sent on in input order.
+    """
+    switch = SwitchModel(node_id=2, num_vc=num_vc)
+    out = route if route < NUM_PORTS else 1
+    damaged = [make_flit(k == 0, k == length - 1, 500, route << 6, 0x100 + k) for k in range(length)]
+    for bit in bits:
+        damaged[hit] ^= 1 << bit
+    assert decode(damaged[hit]).kind == "double"
+    later = []
+    for number, size in enumerate(clean):
+        later += [make_flit(k == 0, k == size - 1, 500, out << 6, 0x200 + 16 * number + k) for k in range(size)]
+    lone = make_flit(True, True, 500, out << 6, 0x300)
+    arrivals = [(port, flit) for flit in damaged + later] + [(other, lone)]
+    for cycle, (source, flit) in enumerate(arrivals, 1):
+        switch.rx(cycle, source, 0, flit)
+        switch.rx_credit(cycle + 2, source, 1)
+    sent = [entry.flit for entry in switch.queues[(port, 0)]]
+    for cycle, flit in enumerate(sent + [lone], 40):
+        switch.tx(cycle, out, 0, flit)
+    switch.finish(60)
+    return switch, damaged, later, sent
+
+
 def self_test(num_vc):
     """Spot checks of the code and the allocation order against the specification."""
     check_num_vc(num_vc)
@@ -595,6 +647,40 @@ def self_test(num_vc):
         streams = [Stream(3 - cls, class_vc(cls, num_vc), 4) for cls in range(NUM_CLASSES)]
         rounds = saturated_rounds(streams, rates, 2, num_vc)
         assert rounds[1] == expected, rounds[1]
+
+    # Check cases A, B and C of the double-error containment
+    switch, damaged, later, sent = damaged_case(num_vc, 3, 0, 2, 1, (118, 20), [1, 3], 2)
+    assert not is_head(damaged[1]) and not is_tail(damaged[1])
+    assert not switch.errors, switch.errors
+    assert sent == damaged + later
+    assert [source for _, source, _ in switch.tx_log[0]] == [3] * 6 + [2], switch.tx_log[0]
+    assert [event.mask for event in switch.faults] == [fault_bit("DED", 3)], switch.faults
+    for route in (1, 6, 7):
+        switch, damaged, later, sent = damaged_case(num_vc, 5, route, 1, 0, (118, 20), [1, 1, 1, 1], 0)
+        assert is_head(damaged[0]) and not is_tail(damaged[0])
+        assert not switch.errors, switch.errors
+        assert sent == later
+        assert [source for _, source, _ in switch.tx_log[1]] == [5] * 4 + [0], switch.tx_log[1]
+        assert [event.mask for event in switch.faults] == [fault_bit("DED", 5)], switch.faults
+    switch, damaged, later, sent = damaged_case(num_vc, 2, 2, 4, 1, (119, 20), [2], 4)
+    assert is_head(damaged[1]) and not is_tail(damaged[1])
+    assert not switch.errors, switch.errors
+    assert sent == damaged[:2] + later
+    assert [source for _, source, _ in switch.tx_log[2]] == [2] * 4 + [4], switch.tx_log[2]
+    assert switch.dropped == 2 and [event.mask for event in switch.faults] == [fault_bit("DED", 2)], switch.faults
+
+    # Check the drop rows of the framing table on one VC
+    switch = SwitchModel(node_id=2, num_vc=num_vc)
+    flits = [make_flit(True, False, 500, 3 << 6, 1), make_flit(False, False, payload=2),
+             make_flit(False, False, payload=3), make_flit(False, True, payload=4),
+             make_flit(True, False, 500, 7 << 6, 5), make_flit(False, True, payload=6),
+             make_flit(False, True, payload=7), make_flit(True, True, 500, 3 << 6, 8)]
+    flits[0] ^= (1 << 5) | (1 << 40)
+    flits[2] ^= (1 << 9) | (1 << 41)
+    for cycle, flit in enumerate(flits):
+        switch.rx(cycle, 1, 0, flit)
+    assert [entry.flit for entry in switch.queues[(1, 0)]] == [flits[7]]
+    assert [event.mask for event in switch.faults] == [fault_bit(kind, 1) for kind in ("DED", "DED", "PKT", "PKT")]
     print("model self-test passed")
 
 

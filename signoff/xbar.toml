@@ -23,3 +23,21 @@ workload = "test=$power_test"
 # 2558 and the partial stream (1,247 flits from cycle 55, one every other cycle) to cycle 2549.
 from_ns = 133.783
 to_ns = 2180.503
+
+# Faults of the double-error framing rule (interface, Double errors)
+# Each undoes one part of the rule in rtl/xbar_input_port.sv, and the bench's double-error cases must fail.
+[[fault]]
+patch = "tests/faults/double_error_no_tail.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/double_error_keeps_packet.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drop_ends_on_tail_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/double_error_head_refused.patch"
+fails = "bench"

@@ -19,7 +19,7 @@ module xbar_tb;
   localparam logic [11:0] REG_CONFIG = 12'h004;
   localparam logic [11:0] REG_FAULT = 12'h008;
   localparam logic [11:0] REG_IRQ_EN = 12'h00C;
-  localparam logic [31:0] ID_VALUE = 32'h5842_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5842_0101;
   localparam logic [31:0] FAULT_MASK = 32'h3FFF_FFFF;
 
   localparam int SINK_PROMPT = 0;
@@ -527,6 +527,17 @@ module xbar_tb;
   bit credit_probe [NUM_PORTS][NUM_VC];
   fifo #(txrec_t) tx_log [NUM_PORTS];
 
+  // Flits on the tx pins, kept while a directed case runs
+  typedef struct packed {
+    logic [127:0] flit;
+    logic [31:0] cycle;
+    logic [2:0] out;
+    logic [2:0] vc;
+  } pin_t;
+
+  pin_t pin_log [$];
+  bit pin_logging = 1'b0;
+
   // Figures and counts
   int max_latency = 0;
   int timed_heads = 0;
@@ -708,6 +719,8 @@ module xbar_tb;
         $display("TRACE TXC %0d %0d %0h", cycle, o, tx_credit[o]);
       if (tx_valid[o]) begin
         $display("TRACE TX %0d %0d %0d %032h", cycle, o, tx_vc[o], tx_flit[o]);
+        if (pin_logging)
+          pin_log.push_back('{flit: tx_flit[o], cycle: cycle, out: 3'(o), vc: tx_vc[o]});
         if (quiet)
           fail($sformatf("output %0d sent a flit while the spec holds tx_valid low around reset", o));
         else if (in_reset_count <= 1)
@@ -1398,7 +1411,7 @@ module xbar_tb;
       "order": begin node_id = 4'd2; time_base = 16'hA000; end
       "rates": begin node_id = 4'd10; time_base = 16'h0100; end
       "sparse": begin node_id = 4'd13; time_base = 16'hFF00; end
-      "secded": begin node_id = 4'd7; time_base = 16'h4000; end
+      "secded": begin node_id = 4'd2; time_base = 16'h4000; end
       "protocol": begin node_id = 4'd12; time_base = 16'h2000; end
       "core_reset": begin node_id = 4'd3; time_base = 16'h7FF0; end
       "ahb_reset": begin node_id = 4'd1; time_base = 16'h3000; end
@@ -2252,6 +2265,330 @@ module xbar_tb;
     expect_fault(fault_sec(1), "stamp bit races");
   endtask
 
+  // Double-error containment
+
+  // Print a named check, past the cap on printed errors
+  function automatic void check_rule(bit held, string passed, string broken);
+    if (held) begin
+      $display("  %s", passed);
+      return;
+    end
+    error_count++;
+    $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, broken);
+  endfunction
+
+  // Find a flit on the tx pins of output out, or of any output for -1, and return its cycle or -1
+  function automatic int pin_cycle(logic [127:0] flit, int out);
+    /*verilator unroll_disable*/
+    foreach (pin_log[k])
+      if (pin_log[k].flit == flit && (out < 0 || int'(pin_log[k].out) == out))
+        return int'(pin_log[k].cycle);
+    return -1;
+  endfunction
+
+  // Queue flits so that the first is on the rx pins in cycle at
+  // They stay out of the scratch queue while the task waits, because a stream pushes the whole scratch queue.
+  task automatic send_at(int port, int vc, int unsigned at, entry_t flits [$]);
+    while (cycle + 1 < at)
+      @(negedge clk);
+    if (cycle + 1 != at)
+      fail($sformatf("packet for rx cycle %0d of input %0d queued in cycle %0d, too late", at, port, cycle));
+    packet = flits;
+    push_packet(port, vc);
+  endtask
+
+  // Start again from an idle switch with every register at its reset value
+  task automatic reset_core();
+    reset_left = 16;
+    while (reset_left > 0 || in_reset_count > 0 || !rst_next)
+      @(negedge clk);
+    repeat (8) @(posedge hclk);
+    @(negedge clk);
+  endtask
+
+  // One case on VC 0, with cycles counted on the rx pins from the first flit of the damaged packet
+  // Flit hit of the damaged packet has bits bit_a and bit_b flipped. From cycle clean_at the same input VC
+  // sends singles one-flit packets and then one of more flits, and input other sends a one-flit packet to
+  // the same output VC in cycle other_at. With busy set, input 1 streams on VCs 1 and 2 to that output.
+  task automatic damaged_case(input string name, input int port, input int route, input int length, input int hit,
+                              input int bit_a, input int bit_b, input int clean_at, input int singles, input int more,
+                              input int other, input int other_at, input bit busy);
+    int out;
+    int unsigned first;
+    entry_t front [$];
+    entry_t behind [$];
+    entry_t alone [$];
+    logic [127:0] damaged [$];
+    logic [127:0] clean [$];
+    logic [127:0] lone;
+    int seen;
+    int missing;
+    int late;
+    int late_cycle;
+    int arrived;
+    string flits;
+
+    out = (route < NUM_PORTS) ? route : 1;
+    if (busy)
+      name = {name, ", busy"};
+    $display("%s: flit %0d of %0d on input %0d VC 0 with bits %0d and %0d flipped, route %0d", name, hit + 1, length,
+             port, bit_a, bit_b, route);
+    reset_core();
+    if (busy) begin
+      $display("  input 1 streaming on VCs 1 and 2 to output %0d", out);
+      start_stream(1, 1, out, -8);
+      start_stream(1, 2, out, -8);
+      wait_cycles(40);
+    end
+    pin_log.delete();
+    pin_logging = 1'b1;
+    first = cycle + 2;
+
+    // Expect the damaged packet up to the flit with the error, or none of it when that is the head
+    build_packet(0, route, length, stamp_ahead(500), 1'b0, 1'b0);
+    flip_bits(hit, bit_a, bit_b);
+    /*verilator unroll_disable*/
+    foreach (packet[k]) begin
+      damaged.push_back(packet[k].flit);
+      packet[k].deliver = hit > 0 && k <= hit;
+      packet[k].tail = packet[k].tail || k == hit;
+    end
+    front = packet;
+    packet.delete();
+
+    // Build the clean packets behind it and the other input's packet
+    /*verilator unroll_disable*/
+    for (int n = 0; n < singles; n++)
+      build_packet(0, out, 1, stamp_ahead(500), 1'b0, 1'b0);
+    if (more > 0)
+      build_packet(0, out, more, stamp_ahead(500), 1'b0, 1'b0);
+    /*verilator unroll_disable*/
+    foreach (packet[k])
+      clean.push_back(packet[k].flit);
+    behind = packet;
+    packet.delete();
+    build_packet(0, out, 1, stamp_ahead(500), 1'b0, 1'b0);
+    lone = packet[0].flit;
+    alone = packet;
+    packet.delete();
+
+    // Send all three in cycle order
+    send_at(port, 0, first, front);
+    if (other_at < clean_at) begin
+      send_at(other, 0, first + other_at - 1, alone);
+      send_at(port, 0, first + clean_at - 1, behind);
+    end else begin
+      send_at(port, 0, first + clean_at - 1, behind);
+      send_at(other, 0, first + other_at - 1, alone);
+    end
+    wait_sent(port);
+    wait_sent(other);
+    if (busy) begin
+      wait_cycles(20);
+      stop_streams();
+    end
+    wait_drain(3000, name);
+    pin_logging = 1'b0;
+
+    // Check rule a: every clean flit behind it leaves 6 cycles after it came in
+    missing = 0;
+    late = -1;
+    /*verilator unroll_disable*/
+    foreach (clean[k]) begin
+      seen = pin_cycle(clean[k], out);
+      if (seen < 0)
+        missing++;
+      else if (seen != int'(first) + clean_at - 1 + k + IDLE_LATENCY && late < 0) begin
+        late = k;
+        late_cycle = seen - int'(first) + 1;
+      end
+    end
+    if (missing > 0)
+      check_rule(1'b0, "", $sformatf("%s, rule a: %0d of the %0d clean flits behind the damaged packet never left on p%0d_tx",
+                                     name, missing, clean.size(), out));
+    else if (late >= 0)
+      check_rule(1'b0, "", $sformatf("%s, rule a: the clean flit from cycle %0d left on p%0d_tx in cycle %0d, expected %0d",
+                                     name, clean_at + late, out, late_cycle, clean_at + late + IDLE_LATENCY));
+    else
+      check_rule(1'b1, $sformatf("%s, rule a: the %0d clean flits behind it left on p%0d_tx in cycles %0d to %0d", name,
+                                 clean.size(), out, clean_at + IDLE_LATENCY, clean_at + clean.size() - 1 + IDLE_LATENCY), "");
+
+    // Check rule b: the other input's packet leaves 6 cycles after it came in
+    seen = pin_cycle(lone, out);
+    if (seen < 0)
+      check_rule(1'b0, "", $sformatf("%s, rule b: input %0d's packet for output %0d VC 0 from cycle %0d never left on p%0d_tx",
+                                     name, other, out, other_at, out));
+    else
+      check_rule(seen == int'(first) + other_at - 1 + IDLE_LATENCY,
+                 $sformatf("%s, rule b: input %0d's packet left on p%0d_tx in cycle %0d, %0d cycles after it came in", name,
+                           other, out, other_at + IDLE_LATENCY, IDLE_LATENCY),
+                 $sformatf("%s, rule b: input %0d's packet from cycle %0d left on p%0d_tx in cycle %0d, expected %0d", name,
+                           other, other_at, out, seen - int'(first) + 1, other_at + IDLE_LATENCY));
+
+    // Check rule c: what arrives of the damaged packet ends with the flit with the error, or is nothing
+    arrived = 0;
+    flits = "";
+    /*verilator unroll_disable*/
+    foreach (damaged[k])
+      if (pin_cycle(damaged[k], -1) >= 0) begin
+        arrived |= 1 << k;
+        flits = {flits, $sformatf(" %0d", k + 1)};
+      end
+    if (arrived == 0)
+      check_rule(1'b1, $sformatf("%s, rule c: no flit of the damaged packet left", name), "");
+    else if (!arrived[hit])
+      check_rule(1'b0, "", $sformatf("%s, rule c: flits%s of the damaged packet left, without the flit with the error",
+                                     name, flits));
+    else
+      check_rule(arrived == (1 << (hit + 1)) - 1,
+                 $sformatf("%s, rule c: flits%s of the damaged packet left, the last with its error", name, flits),
+                 $sformatf("%s, rule c: flits%s of the damaged packet left, more than up to the flit with the error",
+                           name, flits));
+
+    expect_fault(fault_ded(port), name);
+  endtask
+
+  // Cases A, B and C at node 2, then again with traffic on the other VCs
+  task automatic containment_cases();
+    reg_expect(REG_ID, ID_VALUE, "ID of the revision with double-error containment");
+    ahb_sync();
+    /*verilator unroll_disable*/
+    for (int busy = 0; busy < 2; busy++) begin
+      damaged_case("case A", 3, 0, 2, 1, 118, 20, 60, 1, 3, 2, 41, busy[0]);
+      damaged_case("case B", 5, 1, 1, 0, 118, 20, 2, 4, 0, 0, 20, busy[0]);
+      damaged_case("case B with route 6", 5, 6, 1, 0, 118, 20, 2, 4, 0, 0, 20, busy[0]);
+      damaged_case("case B with route 7", 5, 7, 1, 0, 118, 20, 2, 4, 0, 0, 20, busy[0]);
+      damaged_case("case C", 2, 2, 4, 1, 119, 20, 5, 1, 2, 4, 30, busy[0]);
+    end
+  endtask
+
+  // Send a lone body flit on input 1 VC 0, which is dropped
+  function automatic void stray_body();
+    build_packet(0, 3, 3, stamp_ahead(500), 1'b0, 1'b0);
+    packet.delete(packet.size() - 1);
+    packet.delete(packet.size() - 2);
+    packet[packet.size() - 1].deliver = 1'b0;
+  endfunction
+
+  // Send the scratch packets and a clean one-flit packet on input 1 VC 0, then read FAULT
+  task automatic drop_step(input string name, input logic [31:0] expected);
+    push_packet(1, 0);
+    queue_packet(1, 0, 3, 1, stamp_ahead(500));
+    wait_drain(400, name);
+    expect_fault(expected, name);
+  endtask
+
+  // Each drop is read back through PKT, which a lone body flit sets only on an idle VC
+  task automatic drop_rows();
+    $display("Drop rows of the framing table on input 1 VC 0");
+    build_packet(0, 3, 4, stamp_ahead(500), 1'b1, 1'b0);
+    flip_bits(0, 5, 40);
+    flip_bits(2, 9, 41);
+    drop_packet_entries();
+    drop_step("double errors in a head and a body flit, the packet dropped", fault_ded(1));
+    stray_body();
+    drop_step("body flit after the tail that ended the drop", fault_pkt(1));
+
+    build_packet(0, 3, 1, stamp_ahead(500), 1'b1, 1'b0);
+    flip_bits(0, 118, 20);
+    build_packet(0, 7, 3, stamp_ahead(500), 1'b0, 1'b0);
+    drop_packet_entries();
+    drop_step("clean head with route 7 in a drop, its packet dropped", fault_ded(1) | fault_pkt(1));
+    stray_body();
+    drop_step("body flit after the tail of that packet", fault_pkt(1));
+
+    build_packet(0, 3, 1, stamp_ahead(500), 1'b1, 1'b0);
+    flip_bits(0, 118, 20);
+    build_packet(0, 6, 1, stamp_ahead(500), 1'b0, 1'b0);
+    drop_packet_entries();
+    drop_step("clean one-flit packet with route 6 in a drop", fault_ded(1) | fault_pkt(1));
+    stray_body();
+    drop_step("body flit after that one-flit packet", fault_pkt(1));
+
+    build_packet(0, 3, 3, stamp_ahead(500), 1'b1, 1'b0);
+    flip_bits(0, 119, 20);
+    packet.delete(packet.size() - 1);
+    stray_body();
+    drop_packet_entries();
+    drop_step("head bit of a head, then body flits and a clean head that ends the drop", fault_ded(1));
+  endtask
+
+  // Every input VC drops a clean head with route 6 or 7 from an idle VC and from a drop, with its whole packet
+  task automatic bad_routes();
+    logic [31:0] expected;
+    $display("Clean heads with route values 6 and 7 on every input VC, on an idle VC and in a drop");
+    expected = '0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < NUM_VC; v++) begin
+        build_packet(v, 6 + (p + v) % 2, 3, stamp_ahead(500), 1'b0, 1'b0);
+        build_packet(v, 3, 1, stamp_ahead(500), 1'b0, 1'b0);
+        flip_bits(3, 118, 20);
+        build_packet(v, 7 - (p + v) % 2, 4, stamp_ahead(500), 1'b0, 1'b0);
+        drop_packet_entries();
+        push_packet(p, v);
+        queue_packet(p, v, 3, 2, stamp_ahead(500));
+      end
+      expected |= fault_ded(p) | fault_pkt(p);
+    end
+    wait_drain(800, "route values 6 and 7 on every input VC");
+    expect_fault(expected, "route values 6 and 7 on every input VC");
+  endtask
+
+  // True while a source queue holds a flit that the switch must drop
+  function automatic bit holds_dropped(int port, int vc);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < source_queue[port][vc].size(); k++)
+      if (!source_queue[port][vc].at(k).deliver)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic busy_damage();
+    $display("Double errors in a head and a body flit on input 1 VC 0, every input VC streaming to its own output VC");
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        start_stream(p, v, (p + v) % NUM_PORTS, 4);
+    wait_cycles(60);
+
+    // Expect the first packet dropped and the second to end at its flit with the error
+    build_packet(0, 3, 6, stamp_ahead(300), 1'b1, 1'b0);
+    flip_bits(0, 5, 40);
+    drop_packet_entries();
+    build_packet(0, 3, 6, stamp_ahead(300), 1'b1, 1'b0);
+    flip_bits(9, 118, 33);
+    packet[9].tail = 1'b1;
+    packet[10].deliver = 1'b0;
+    packet[11].deliver = 1'b0;
+    push_packet(1, 0);
+    while (holds_dropped(1, 0))
+      @(negedge clk);
+    wait_cycles(40);
+    stop_streams();
+    $display("  damaged packets sent by cycle %0d, streams stopped", cycle);
+    wait_drain(1500, "double errors in mid-traffic");
+    expect_fault(fault_ded(1), "double errors in mid-traffic");
+    check_counts("double errors in mid-traffic");
+    ahb_sync();
+
+    $display("Lost heads on inputs 2 and 5 in the same cycle");
+    build_packet(0, 3, 3, stamp_ahead(500), 1'b1, 1'b0);
+    flip_bits(0, 5, 40);
+    drop_packet_entries();
+    push_packet(2, 0);
+    build_packet(0, 3, 3, stamp_ahead(500), 1'b1, 1'b0);
+    flip_bits(0, 6, 41);
+    drop_packet_entries();
+    push_packet(5, 0);
+    queue_packet(2, 0, 3, 2, stamp_ahead(500));
+    queue_packet(5, 0, 3, 2, stamp_ahead(500));
+    wait_drain(400, "lost heads on two inputs");
+    expect_fault(fault_ded(2) | fault_ded(5), "lost heads on two inputs");
+    check_counts("secded");
+  endtask
+
   task automatic run_secded();
     string names [16];
     int lengths [16];
@@ -2266,7 +2603,7 @@ module xbar_tb;
               "head bit of a one-flit packet", "route bit of this switch", "high route bit of this switch",
               "route bit of another switch", "stamp bit", "payload bit of a body flit", "check bit 3",
               "overall parity bit", "two payload bits of a head", "two check bits", "payload and parity bit of a tail",
-              "two route bits, used as read"};
+              "two route bits of a head"};
     lengths = '{3, 3, 3, 4, 1, 2, 2, 1, 2, 3, 1, 2, 3, 1, 3, 2};
     flits = '{0, 1, 2, 1, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 2, 0};
     bit_a = '{119, 119, 118, 118, 119, route_bit, route_bit + 2, other_bit, 110, 10, 123, 127, 5, 120, 77, route_bit + 1};
@@ -2282,10 +2619,12 @@ module xbar_tb;
       if (code_vectors[k] === '1 || code_vectors[k][119:0] === '0 || check_bits(code_vectors[k][119:0]) !== code_vectors[k][127:120])
         fail($sformatf("code vector %0d missing or not matched by the bench encoder", k));
 
+    containment_cases();
+
     $display("Single and double errors, input 1 to output 3 on VC 1");
     /*verilator unroll_disable*/
     for (int k = 0; k < 16; k++) begin
-      // Output 3 is 011 in the route field, and flipping its two upper bits reads as output 5
+      // Output 3 is 011 in the route field, so its two upper bits flipped read as output 5, which must go unused
       if (k == 15) begin
         build_packet(1, 5, lengths[k], stamp_ahead(500), 1'b1, 1'b0);
         packet[0].flit[route_bit +: 3] = 3'd3;
@@ -2293,6 +2632,8 @@ module xbar_tb;
       end else
         build_packet(1, 3, lengths[k], stamp_ahead(500), 1'b1, 1'b0);
       flip_bits(flits[k], bit_a[k], bit_b[k]);
+      if (bit_b[k] >= 0 && flits[k] == 0)
+        drop_packet_entries();
       if (k == 2)
         build_packet(1, 3, 2, stamp_ahead(500), 1'b1, 1'b0);
       secded_case(names[k], bit_b[k] < 0 ? fault_sec(1) : fault_ded(1));
@@ -2307,7 +2648,12 @@ module xbar_tb;
     push_packet(4, 2);
     build_packet(1, 3, 2, stamp_ahead(500), 1'b1, 1'b0);
     flip_bits(0, 30, 31);
+    drop_packet_entries();
     secded_case("SEC on input 4 and DED on input 1", fault_sec(4) | fault_ded(1));
+
+    drop_rows();
+    bad_routes();
+    busy_damage();
   endtask
 
   // Protocol faults
@@ -2446,6 +2792,7 @@ module xbar_tb;
   // Core reset alone, in mid-traffic
   task automatic run_core_reset();
     int index;
+    entry_t rest [$];
 
     $display("Writing registers and starting traffic");
     reg_write(rate_address(0, 1), 32'd200);
@@ -2526,6 +2873,41 @@ module xbar_tb;
     wait_drain(3000, "third reset");
     check_counts("after third reset");
     reg_expect(REG_FAULT, 32'h0, "FAULT after third reset");
+    ahb_sync();
+
+    // The rest of the dropped packet arrives after the reset, when its flits are outside a packet
+    $display("Core reset in a drop on input 2 VC 0, lost head on input 3 in the first cycle after it");
+    build_packet(0, 4, 12, stamp_ahead(500), 1'b0, 1'b0);
+    flip_bits(0, 5, 40);
+    drop_packet_entries();
+    /*verilator unroll_disable*/
+    for (int k = 6; k < 12; k++)
+      rest.push_back(packet[k]);
+    while (packet.size() > 6)
+      void'(packet.pop_back());
+    push_packet(2, 0);
+    wait_sent(2);
+    wait_cycles(10);
+    first_cycle_sent[2] = 1'b0;
+    first_cycle_sent[3] = 1'b0;
+    reset_left = 16;
+    while (in_reset_count < 3)
+      @(negedge clk);
+    packet = rest;
+    queue_packet(2, 0, 4, 3, stamp_ahead(500));
+    build_packet(1, 2, 3, stamp_ahead(500), 1'b0, 1'b0);
+    flip_bits(0, 5, 40);
+    drop_packet_entries();
+    push_packet(3, 1);
+    queue_packet(3, 1, 2, 2, stamp_ahead(500));
+    while (in_reset_count > 0 || !rst_next)
+      @(negedge clk);
+    if (!first_cycle_sent[2] || !first_cycle_sent[3])
+      fail("the rest of the dropped packet or the lost head was not sent in the first cycle after the reset");
+    ahb_delay(8);
+    wait_drain(1000, "fourth reset");
+    expect_fault(fault_pkt(2) | fault_ded(3), "drop ended by the reset, lost head in the first cycle after it");
+    check_counts("after fourth reset");
   endtask
 
   // AHB reset alone, in mid-transfer
