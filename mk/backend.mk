@@ -175,3 +175,15 @@ scan-enable-report:
 	  grep -E '^(FAIL|scan_enable_timing:)' $(BACKEND_REPORTS)/scan_enable_$$corner.txt; \
 	  ! grep -q '^FAIL' $(BACKEND_REPORTS)/scan_enable_$$corner.txt || exit 1; \
 	done
+
+# The scan enable report must fail under the func constraints, which hold scan_en by case analysis
+.PHONY: scan-enable-report-selftest
+scan-enable-report-selftest:
+	@mkdir -p $(BACKEND_REPORTS)
+	@OWN_ODB=$(BACKEND_RESULTS)/6_final.odb OWN_CORNER=FF OWN_SDC=constraints/func.sdc \
+	  OWN_SPEF=$(SCAN_ENABLE_SIGNOFF)/parasitics/FF.spef \
+	  openroad -no_init -no_splash -exit -threads 1 -log $(BACKEND_REPORTS)/scan_enable_selftest.txt \
+	  scripts/scan_enable_timing.tcl > /dev/null 2>&1; \
+	if grep -q '^FAIL  scan_enable_timing' $(BACKEND_REPORTS)/scan_enable_selftest.txt; then \
+	  grep '^FAIL' $(BACKEND_REPORTS)/scan_enable_selftest.txt; echo "scan-enable-report-selftest: rejected as expected"; \
+	else echo "scan-enable-report-selftest: FAIL, the report passed with scan_en held"; exit 1; fi

@@ -15,6 +15,8 @@ if { ![file exists $sdc] } {
   exit 1
 }
 puts "scan_enable_timing: corner $timing_corner, constraints $sdc"
+# The layout has its clock tree, so the port budgets count from the mean clock arrival, as in sign-off.
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set spef [own_input OWN_SPEF]

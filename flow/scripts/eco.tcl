@@ -60,7 +60,43 @@ puts "eco: before, [llength $misses] pins over their slew or load limit"
 # Repair whenever hold is under the round's margin of 5 ps, not only when it
 # fails, because sign-off's extraction reads hold up to a few ps apart from
 # the flow's.
-if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 } {
+# Buffer the scan enable port
+# Placement buffers the inputs under the func constraints, which hold
+# scan_en by case analysis, so nine loads hung on the port net, among them
+# scan-enable pins of port 5's output data registers behind 9 ps of wire. In
+# shift those missed hold by up to 65.5 ps at SS in sign-off (run
+# signoff-eighth), where this round's timing read hold met. A buffer at the
+# port and a hold cell after it (about 70 ps at FF and 140 ps at SS at these
+# loads) take every load off the port. scan_en has over 5 ns of setup slack
+# in shift, and func holds it at 0.
+proc scan_enable_loose { block } {
+  set loads [[$block findNet scan_en] getITerms]
+  return [expr {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] ne "scan_en_port_buffer"}]
+}
+proc buffer_scan_enable { block } {
+  set port_net [$block findNet scan_en]
+  set loads [$port_net getITerms]
+  set box [[$block findBTerm scan_en] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  set net $port_net
+  foreach {name master} {scan_en_port_buffer BUFx2_ASAP7_75t_L scan_en_hold HB4xp67_ASAP7_75t_L} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm Y] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [llength $loads]
+}
+set scan_enable_loose [scan_enable_loose $block]
+if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 && !$scan_enable_loose } {
   puts "eco: nothing to repair"
   exit
 }
@@ -95,6 +131,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if { $scan_enable_loose } {
+  puts "eco: scan_en buffered, [buffer_scan_enable $block] loads moved behind a buffer and a hold cell"
+}
 
 # Upsize the driver of each slew or load miss
 # The stages repair slew with a 10% margin on estimated wires, and a long
