@@ -95,8 +95,57 @@ proc buffer_scan_enable { block } {
   }
   return [llength $loads]
 }
+# Find the clock gates whose loads see a slow clock edge
+# The clock tree stage moves up to eight late sinks onto a tap after the
+# gates are sized, and a tap can be a gate's output. In run signoff-eighth
+# one ICGx2 then drove 15 loads with 82.3 ps of clock slew at TT, against
+# 60 ps, and 111.9 ps at SS with sign-off's parasitics, while every other
+# gate read 96.2 ps or less at SS and met the limit at TT. A gate whose loads
+# read over 100 ps at SS takes the first larger size whose loads read 40 ps
+# or less there, the stage's sizing target, or the largest.
+proc load_slew { cell } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] -filter "direction==input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc slow_gates { } {
+  set found {}
+  foreach cell [get_cells *] {
+    if { [string match ICG* [get_property $cell ref_name]] && [load_slew $cell] > 100.0 } {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+proc upsize_gates { cells } {
+  set sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  foreach cell $cells {
+    set before [load_slew $cell]
+    set at [lsearch $sizes [get_property $cell ref_name]]
+    if { $at < 0 } {
+      error "eco: clock gate [get_full_name $cell] is [get_property $cell ref_name], which has no size in the list"
+    }
+    foreach size [lrange $sizes [expr {$at + 1}] end] {
+      replace_cell $cell $size
+      if { [load_slew $cell] <= 40.0 } {
+        break
+      }
+    }
+    puts [format "eco: clock gate %s to %s, load slew %.1f ps before, %.1f ps after" [get_full_name $cell] \
+      [get_property $cell ref_name] $before [load_slew $cell]]
+  }
+}
+set gates_to_upsize [slow_gates]
+puts "eco: [llength $gates_to_upsize] clock gates with load slew over 100 ps"
 set scan_enable_loose [scan_enable_loose $block]
-if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 && !$scan_enable_loose } {
+if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 && !$scan_enable_loose && [llength $gates_to_upsize] == 0 } {
   puts "eco: nothing to repair"
   exit
 }
@@ -134,6 +183,7 @@ global_route -start_incremental
 if { $scan_enable_loose } {
   puts "eco: scan_en buffered, [buffer_scan_enable $block] loads moved behind a buffer and a hold cell"
 }
+upsize_gates $gates_to_upsize
 
 # Upsize the driver of each slew or load miss
 # The stages repair slew with a 10% margin on estimated wires, and a long
