@@ -99,10 +99,10 @@ proc buffer_scan_enable { block } {
 # The clock tree stage moves up to eight late sinks onto a tap after the
 # gates are sized, and a tap can be a gate's output. In run signoff-eighth
 # one ICGx2 then drove 15 loads with 82.3 ps of clock slew at TT, against
-# 60 ps, and 111.9 ps at SS with sign-off's parasitics, while every other
-# gate read 96.2 ps or less at SS and met the limit at TT. A gate whose loads
-# read over 100 ps at SS takes the first larger size whose loads read 40 ps
-# or less there, the stage's sizing target, or the largest.
+# 60 ps. Every other gate drives only leaf buffers, with slews that met
+# the limit at TT. A gate that also drives sinks, and whose loads read over
+# 100 ps at SS, takes the first larger size whose loads read 40 ps or less
+# there, the stage's sizing target, or the largest.
 proc load_slew { cell } {
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] -filter "direction==input"] {
@@ -115,10 +115,18 @@ proc load_slew { cell } {
   }
   return $worst
 }
+proc drives_sinks { cell } {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] -filter "direction==input"] {
+    if { ![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      return 1
+    }
+  }
+  return 0
+}
 proc slow_gates { } {
   set found {}
   foreach cell [get_cells *] {
-    if { [string match ICG* [get_property $cell ref_name]] && [load_slew $cell] > 100.0 } {
+    if { [string match ICG* [get_property $cell ref_name]] && [drives_sinks $cell] && [load_slew $cell] > 100.0 } {
       lappend found $cell
     }
   }
