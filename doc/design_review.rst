@@ -627,15 +627,17 @@ clock budgets worked through it.
      - The integration notes give each window's length and pin count
      - Pin placement at the floorplan (run ``signoff-sixth``)
 
-ECO 1 review
-------------
+Release 1.2 review
+------------------
 
-Release 1.2 changes the drop of a head with a double error (the plan's
-section on the ECO). The interface with the change and the ECO's plan were
-reviewed alone, with the outcome cases, the timing of the new term, hold,
-scan, clock gating, the patch method and its size worked through them.
-Bench cases named here are directed cases of the ECO's testbench, in the
-run given.
+Release 1.2 keeps a flit read with a double error inside its packet (the
+interface specification, Double errors) and times ``scan_en`` in mode
+``shift``. It is a new layout from the RTL, not an ECO. The functional
+ECO 1 that release 1.2 first was, a head read with a double error dropped
+with its packet, was reviewed as E1 to E10. Its scripts, patches and
+sign-off configuration stay under ``eco/``, outside the build and CI, and
+run as of commit d044cc8. Bench cases named here are cases of the ``secded``
+and ``core_reset`` tests of the project's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -648,108 +650,61 @@ run given.
      - Covered by
    * - E1
      - Serious
-     - A one-flit packet whose double error clears its tail bit leaves its
-       VC dropping. Every later one-flit packet on the VC is a head inside a
-       packet and is dropped with ``PKT``, so the VC carries nothing until
-       the tail of a longer packet or a core reset
-     - None in this ECO. Release 1.1 also drops those heads, since it takes
-       the flit as an open packet and forwards it, and a route value of 6 or
-       7 leaves the VC dropping in both releases. Ending a drop at a clean
-       head would change the framing rule for every packet. The interface
-       now states the outcome
-     - ``secded`` cases "tail bit of a one-flit packet", with four clean
-       one-flit packets and a 3-flit packet dropped behind it and the clean
-       packet after them delivered
+     - A one-flit packet whose double error clears its tail bit left its
+       VC dropping, so every later one-flit packet on the VC was dropped
+       with ``PKT`` until the tail of a longer packet or a core reset. A
+       route value of 6 or 7 read with such an error did the same
+     - Release 1.2's framing rule: a flit read with a double error outside
+       an open packet is dropped and starts a drop, and a drop ends at the
+       next clean head or clean tail. Its head, tail and route bits are
+       never used
+     - Cases "case B", "case B with route 6" and "case B with route 7",
+       alone and with input 1 streaming on VCs 1 and 2, "Drop rows of the
+       framing table", "route values 6 and 7 on every input VC", and the
+       faults ``drop_ends_on_tail_only`` and ``double_error_keeps_packet``
    * - E2
      - Major
-     - A tail flit whose double error clears its tail bit is forwarded as a
-       body flit, so its packet stays open and the next packet's body and
-       tail merge into it at the old output, as in release 1.1
-     - None. The switch never changes a flit and so cannot close the output
-       packet. The interface states the case, and that the end receiver
-       must discard a packet that holds a flit with a double error
-     - ``secded`` case "tail bit of a tail", where the next packet's body and
-       tail close the open packet on its output
+     - A tail flit whose double error clears its tail bit was forwarded as
+       a body flit, so its packet stayed open, the output VC stayed owned
+       and other inputs' packets for it waited without bound
+     - A flit read with a double error inside an open packet is forwarded
+       unchanged as that packet's last flit, so the output VC is freed,
+       and the input VC drops what follows up to the next clean head or
+       tail
+     - Cases "case A", alone and busy, and "double errors in mid-traffic";
+       the fault ``double_error_no_tail``
    * - E3
      - Minor
-     - Four rows of the case table did not follow from the rules: a body
-       flit whose error sets its tail bit ends the packet early, a body flit
-       whose head bit is set is dropped and leaves the packet one flit short,
-       a head cannot be read in the first cycle after a reset, and the fault
-       row's drop can end elsewhere when the error hits the tail bit
-     - The table now states each of them
-     - ``secded`` cases "head bit of a body flit" and "tail bit of a body
-       flit", and ``core_reset`` case "lost head in the first cycle after
-       the reset"
+     - A body flit whose double error set its head bit was refused, so its
+       packet arrived one flit short with no flit in error; a body flit
+       whose error set its tail bit ended the packet early
+     - The same rule: such a flit is accepted as the packet's last flit,
+       with its error, and the rest of the packet is dropped
+     - Cases "case C", alone and busy, the ``secded`` case "head bit of a
+       body flit", the ``core_reset`` case "Core reset in a drop on input
+       2 VC 0", and the fault ``double_error_head_refused``
    * - E4
      - Minor
-     - The plan's wording of the ``packet_error`` change could be read as
-       masking the framing term with the double error too, which would lose
-       ``PKT`` in the head-bit cases
-     - The plan gives the expression
-     - ``secded`` cases "head bit of a head" and "head bit of a body flit"
-       (``DED`` and ``PKT``), and the fault ``pkt_only_lost_head``
+     - ``PKT`` could be lost or doubled by how the framing terms combine
+       with the double error
+     - ``packet_error`` is masked by the double error, which ``DED``
+       reports, and set for a clean head inside a packet, a clean head
+       with a route value of 6 or 7, and a clean body or tail on an idle
+       VC
+     - The ``FAULT`` reads of every case above, each checked against the
+       reference model's fault list
    * - E5
      - Major
-     - The plan said the staging status does not change, while the valid
-       bits do. A lost head in an idle port lets the region close one cycle
-       earlier than in release 1.1, and a register that must change then
-       would hold
-     - The plan's argument is corrected. The credit output clears at the
-       edge that ends the read cycle, while the region is still open, and
-       the fault pulses sit on the ungated clock. The region enable has a
-       reset term, so a core reset clears ``dropping``
-     - Every ``secded`` case drains and checks that each credit came back,
-       on the RTL and in sign-off's ``gatesim`` on both netlists of
-       ``xbar_eco1``
-   * - E6
-     - Major
-     - Repair limited to the new cells' paths misses paths that the ECO
-       slows without passing a new cell: extra load on the syndrome and
-       parity nets beside the worst path, and nets rerouted near it
-     - Sign-off times every path of the ECO database at both corners. The
-       ECO's record compares setup and hold before and after at each
-       corner and mode
-     - ``slack`` check of ``xbar_eco1`` and the ECO record
-   * - E7
-     - Major
-     - The release's hold buffers on a replaced cone become dead and are
-       swept, and the copied cone has no hold padding
-     - Hold repair with the 5 ps margin on the new cells' paths, and the
-       margin is checked on the whole ECO database
-     - ``slack`` check of ``xbar_eco1`` at FF, and the ECO stage's hold
-       line
-   * - E8
-     - Serious
-     - Scan could change: copied cones with their own scan wiring, a sweep
-       that removes a cell on a scan path, and checks that run only with
-       ``scan_en`` at 0
-     - Synthesis inserts no scan, so the copies stop at functional D pins.
-       The sweep keeps every cell that still drives a pin, registers, clock
-       cells and physical cells. The chains are flushed on the ECO netlist
-     - Own scan shift check on the ECO database, and ``frozen`` with
-       ``clock_tree`` and ``placement`` kept
-   * - E9
-     - Major
-     - Random vectors can miss a change that needs a rare input, such as
-       the ``ID`` read at address 0, and a false match of signatures would
-       give a wrong cut
-     - Vector blocks hold the high bits of every bus at 0, which reaches
-       the ``ID`` read that the first patch missed. Nets that take a value
-       in fewer than 1 of 512 vectors are never cut, and four fresh sets of
-       32,768 vectors must agree with the patch before it is written. An
-       ABC proof of the patch did not finish in 20 minutes and is not run.
-       Sign-off's ``equiv`` compares the final netlist with the new
-       synthesized netlist, and ``rtl`` with the patched RTL
-     - ``equiv`` and ``rtl`` checks of ``xbar_eco1``, ``registers`` run
-       reading ``ID``, and the fault ``id_release``
-   * - E10
-     - Minor
-     - Fill occupies the free sites, and nets that only lost a load keep
-       dangling wires unless they are routed again
-     - Fill is taken out and put back by name where it is free, and every
-       net whose pins changed is routed again, loads lost included. Where
-       the incremental route ends with violations against release wires,
-       the nets that they name are routed again too
-     - ``routing``, ``drc``, ``lvs`` and ``antenna`` checks of
-       ``xbar_eco1``
+     - A new framing state could hold while the input region's clock gate
+       is closed
+     - The framing registers change only in a read cycle, when the region
+       is open, and the region enable has a reset term, so a core reset
+       clears ``in_packet`` and ``dropping``
+     - Every case drains and checks that each credit came back, on the RTL
+       and in sign-off's ``gatesim`` on both netlists of the release
+   * - E6 to E10
+     - None
+     - Findings on the ECO's repair, hold, scan, patch method and fill
+     - Not applicable to release 1.2, which is laid out from the RTL with
+       the full flow
+     - The records of ECO 1 stay in the run records

@@ -14,21 +14,20 @@ release 1.0's 166.32 um die, and every pin window is placed again relative
 to the new die, so take the pins from this release's LEF abstract. The
 README gives the sign-off status of each release.
 
-Release 1.2 is release 1.1 with functional ECO 1, made on release 1.1's
-routed database: a head flit read with a double error is dropped with its
-packet, and ``ID`` reads 0x5842_0101 (the interface's revisions). Its pins,
-pin order, outline, clock tree, scan chains and power grid are release
-1.1's, and every release 1.1 cell keeps its place, so take the LEF abstract
-and both SDC files of either release. The netlist, GDS, parasitics and
-Liberty views differ, and the section on hand-off views gives where each
-release's views are built.
+Release 1.2 is a new layout, built from RTL in which a flit read with a
+double error stays inside its packet, and its ``ID`` reads 0x5842_0101
+(the interface specification, Revisions). It also times ``scan_en`` in
+mode ``shift`` (see Scan). The pin placement script and the die are
+release 1.1's. Every hand-off view of release 1.2 is new, so take its LEF
+abstract, both SDC files and the other views from its own build.
 
-The measured figures below come from run ``signoff-sixth``, a full ``make
-signoff THREADS=8`` chain from a fresh clone at commit 46b422c, unless a
-table names another run. The release chain of release 1.1 (run
-``signoff-seventh``, commit e939c4e) repeated its stages up to the ECO
-round with the same stage reports, and differs from it only in the ECO
-round, which also upsized one scan flop for slew.
+The measured figures below are release 1.1's. They come from run
+``signoff-sixth``, a full ``make signoff THREADS=8`` chain from a fresh
+clone at commit 46b422c, unless a table or sentence names another run. The
+release chain of release 1.1 (run ``signoff-seventh``, commit e939c4e)
+repeated its stages up to the ECO round with the same stage reports, and
+differs from it only in the ECO round, which also upsized one scan flop for
+slew.
 
 Outline and area
 ----------------
@@ -168,12 +167,20 @@ Port timing
 -----------
 
 Every output leaves a flip-flop and every input enters one before any
-logic. The exceptions are ``pN_rx_valid``, which also enables the clock
-gate of the rx data bits, and ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans``, which decide the registered ``ahb_hreadyout``. The budget
-is the outside world's share of the period, as input delay and as output
-delay, counted from the mean clock arrival above. Your side must launch and
-capture within it with the driver and load given.
+logic, with these exceptions:
+
+* ``pN_rx_valid`` also enables the clock gate of the rx data bits.
+* ``rst_n`` also clears the rx valid, rx credit, tx valid and tx credit
+  registers through a gate in the cycle that samples it, so that the links
+  are quiet from the second cycle in reset.
+* ``pN_tx_credit`` passes that gate before its register, as ``pN_rx_valid``
+  does.
+* ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` decide the registered
+  ``ahb_hreadyout``.
+
+The budget is the outside world's share of the period, as input delay and
+as output delay, counted from the mean clock arrival above. Your side must
+launch and capture within it with the driver and load given.
 
 .. list-table:: Port budgets, mode ``func``
    :header-rows: 1
@@ -302,7 +309,13 @@ shift clocks every flip-flop whatever the enables. Its net is buffered
 inside the block (513 buffers in run ``signoff-sixth``). Shift both
 ``clk`` and ``hclk`` at up to 100 MHz (10 ns). In mode ``shift`` every
 port, scan pins included, has an outside share of 3.0 ns against its own
-clock.
+clock. Release 1.2 times ``scan_en`` in mode ``shift`` like every other
+port, with an outside share of 3.0 ns against ``clk`` and against
+``hclk``, for setup and hold at every corner, and meets both. The port
+drives one buffer. Its latest arrival at the scan-enable pins is 5,240.3 ps
+at SS and 4,469.2 ps at FF after the clock edge, the 3.0 ns share
+included, and its earliest 405.5 ps at SS and 250.0 ps at FF (``make
+scan-enable-report``, run ``signoff-ninth``).
 
 The project's scan shift simulation on the final netlist shifted 6,857
 cycles through all eight chains and found each at its recorded length and
@@ -420,11 +433,6 @@ against ``views/xbar_nodrive.sdc``)::
     readback:   hold slack 34.1 ps
     readback: PASS  Liberty FF
     readback: 4 passed, 0 failed
-
-Release 1.2's views are written the same way from the ECO's final
-database by ``make eco1-views`` into
-``build/eco1/flow/results/asap7/xbar/base/views``, and its GDS by ``make
-eco1-gds`` beside it.
 
 Paths through the macros are timed on the kit's typical-only view of
 ``fakeregfile_128x64`` with a 10% derate, so they and the timing models

@@ -779,4 +779,9 @@ flip-flop's SE pin and every clock gate's test pin are timed there, with the
 outside share of 3.0 ns that every port has in ``shift``, at 10 ns. The clock
 tree stage buffers the net for slew with the case analysis lifted, and
 repairs hold in ``shift`` with the chains, so a hold race between the tree
-and early clock branches is repaired in the same step.
+and early clock branches is repaired in the same step. The stage's estimate
+misses part of it: in run ``signoff-eighth`` it read +5.00 ps where
+sign-off read hold misses of up to 65.5 ps from the port, which placement
+leaves unbuffered under func's case analysis, to port 5's output data
+registers. The ECO round therefore puts a buffer and a hold cell between
+the port and its loads (runs/release-1.2.rst).

@@ -99,3 +99,6 @@ eco1-route-third,2026-12-21,5ebc1a7,eco,,,,,203,,,"ECO route clearing the change
 eco1-route-fourth,2026-12-21,3427c9c,eco,,,,,203,,,"ECO route that also clears and routes again the 187 nets named by violations: 203 violations after attempts 2 and 3; stopped by hand in attempt 4; see eco1.rst"
 eco1-route-blocking,2026-12-21,3427c9c,eco,,,,,206,,,"experiment on the placed ECO database: 543 release nets with wires over new cells cleared with the changed nets; 206 violations in the second pass, then DRT-1231 at g_port[2] slot_nogate[1][32]/SI; see eco1.rst"
 eco1-route-all,2026-12-21,3427c9c,eco,,,,,0,,,"experiment on the placed ECO database: every signal net routed again, clock nets kept: clean after 9 passes in 50 min at 8 threads, no DRT-1231; misses nets_rerouted; see eco1.rst"
+flow-1.2-first,2026-12-22,uncommitted,eco,,,-0.0353,,,,,"release 1.2 stages in the working checkout, 8 threads: the lift put 100 port-5 output registers on their clock gate (clock slew 471 to 574 ps at SS); the ECO round stopped at clkleaf_681/A, ICGx5 has no larger size; see release-1.2.rst"
+signoff-eighth,2026-12-22,4151b7a,signoff,0.0226,0,-0.0655,,0,54674,9188,"fresh clone, make place gds handoff-views views power-sources at 9bd415f then make signoff at 4151b7a, 8 threads: SIGNOFF FAIL, 25 passed; shift hold from scan_en -65.5 ps at SS, port_buffers at scan_en, clock slew 82.3 ps at TT, port skew 49.9 ps; see release-1.2.rst"
+signoff-ninth,2026-12-22,8ac1f36,signoff,0.0226,0,0.0050,,0,54688,9189,"same clone, make signoff at 8ac1f36: ECO round buffers scan_en and upsizes port 5's data clock gate; SIGNOFF FAIL, 27 passed; clock slew 63.5 ps at TT at 7 pins, port skew 49.7 ps; see release-1.2.rst"

@@ -1,0 +1,212 @@
+Release 1.2
+===========
+
+Release 1.2 keeps a flit read with a double error inside its packet (the
+interface specification, Double errors) and times ``scan_en`` in mode
+``shift``. It is a new layout from the RTL. This record gives its runs:
+the bench before and after the framing change, the first layout run, the
+release chain and the ``scan_en`` paths that sign-off now times.
+
+Bench
+-----
+
+The project's testbench runs under sign-off (``signoff run
+signoff/xbar.toml --only lock,design,bench``). On the RTL with the framing
+change (commit 98bae21) and the bench and model of commit 4151b7a, all 16
+tests passed, and the ``secded`` test printed each case's three rules as
+met, for example::
+
+    case A, rule a: the 4 clean flits behind it left on p0_tx in cycles 66 to 69
+    case A, rule b: input 2's packet left on p0_tx in cycle 47, 6 cycles after it came in
+    case A, rule c: flits 1 2 of the damaged packet left, the last with its error
+    case B with route 7, rule a: the 4 clean flits behind it left on p1_tx in cycles 8 to 11
+    case C, rule c: flits 1 2 of the damaged packet left, the last with its error
+
+The same bench on the RTL before the change (commit 428fe2b, with the new
+bench and model copied in) failed ``secded`` with 46 errors, among them::
+
+    case A, rule b: input 2's packet from cycle 41 left on p0_tx in cycle 70, expected 47
+    case B, rule a: 4 of the 4 clean flits behind the damaged packet never left on p1_tx
+    case B, rule b: input 0's packet for output 1 VC 0 from cycle 20 never left on p1_tx
+
+and ``registers`` and ``ahb_reset`` on the ``ID`` value (0x5842_0100 read).
+
+A side run built the bench with ``NUM_VC`` 6 (the bench's constant and the
+design's parameter edited in a copy outside the repository) and ran
+``secded``: BENCH PASS with no error, every rule met. ``core_reset`` at
+``NUM_VC`` 6 was started but not read.
+
+The four faults of ``signoff/xbar.toml`` each undo one part of the rule.
+Sign-off's ``faults`` check (``--only faults``) passed 4 of 4: the bench
+fails on each.
+
+First layout run (``flow-1.2-first``)
+-------------------------------------
+
+The first run of the release's stages at eight threads, in the working
+checkout, stopped in the ECO round: before the round, worst setup +17.4 ps
+and hold -35.3 ps, and 128 pins over their slew or load limit, and the
+round stopped at ``clkleaf_681/A``, whose driver, an ``ICGx5``, has no
+larger size. The clock tree stage had moved 100 late port-5 output
+registers (``p5_tx_flit``) in its second lift round from their leaf
+buffers onto the output net of their clock gate, which then drove 128 pins
+with a clock slew of 471 to 574 ps at SS (largest at a sink 471.5 ps at
+``p5_tx_flit[120]``). The lift now moves at most eight sinks onto any one
+tap (commit 9bd415f), the limit of the side run in the lift's record.
+
+Release chain (``signoff-eighth``)
+----------------------------------
+
+A fresh clone with an empty build folder and an empty HOME ran ``make place
+gds handoff-views views power-sources THREADS=8`` at commit 9bd415f (79
+minutes), then ``make signoff THREADS=8`` at commit 4151b7a, which changes
+only the bench, the model, their faults and the sign-off configuration, so
+no stage ran again.
+
+Stage figures from the chain's log:
+
+- Placement: 51,507 cells, 308 SLVT.
+- Clock tree: the lift moved 8 sinks in round 1 and none in round 2 (110
+  late sinks left, at their limit). Largest clock slew at a sink 106.4 ps
+  at ``p5_tx_flit[120]``, 11,988 sinks, register mean 279.4 ps, largest
+  318.1 ps, none over 350 ps. Output port registers within 37.1 ps of
+  their mean, input port registers within 23.3 ps (estimates at SS before
+  routing).
+- Global route after repair: setup +20.27 ps, hold +5.00 ps.
+- ECO round: before, setup +21.0 ps and hold -4.7 ps, no pin over its
+  limit; 70 new cells; the incremental route stopped with DRT-1231 at
+  ``g_port[3].u_input_port.stage_data[2][271]/SE``, and the fallback
+  routed all 55,167 signal nets again. After: func setup 22.6/267.8 ps,
+  func hold 19.2/3.4 ps, shift setup 313.1/629.7 ps, shift hold 19.2/3.4
+  ps (slow/fast, the round's own timing).
+
+Sign-off of ``signoff-eighth`` gave SIGNOFF FAIL with 25 checks passing,
+``bench``, ``faults`` (4 of 4), ``gatesim``, ``equiv``, ``rtl``, ``drc``,
+``lvs`` and ``routing`` among them, and four failing:
+
+- ``slack``: shift hold -65.5 ps at SS (50 endpoints), -52.1 ps at TT (58)
+  and -41.4 ps at FF (54), each from ``scan_en`` to the scan-enable pins of
+  port 5's output data registers.
+- ``electrical``: ``port_buffers``, ``scan_en`` meets logic with no buffer.
+- ``clocks``: clock slew 82.3 ps at TT against 60 ps at 15 pins, worst
+  ``p5_tx_flit[120]``.
+- ``goals``: ``port_skew_ns`` 49.9 ps against 30 ps.
+
+The first two have one cause. Placement buffers the inputs under the func
+constraints, which hold ``scan_en`` by case analysis, so the port net kept
+nine loads, among them scan-enable pins of port 5's output data registers
+behind 9 ps of wire, while their clock passes a delay buffer and the output
+port's data clock gate and arrives 38 ps after the reference register at
+FF (0.1948 against 0.1564 ns). The clock tree stage's hold repair in
+``shift`` ended at +5.00 ps on estimated wires, and the ECO round, even
+with sign-off's parasitics, read shift hold +3.4 ps at fast: neither saw
+the miss that sign-off reads, and why they differ was not found. The slew
+miss is the eight sinks that the lift moved onto that same data clock gate
+after the gates were sized: the ``ICGx2`` drove 15 loads.
+
+The ECO round now buffers the port, a ``BUFx2`` at the port and an
+``HB4xp67`` after it with the nine loads (commit 2748e5b), and upsizes a
+clock gate that also drives sinks and whose loads read over 100 ps at SS
+(commit 8ac1f36). A first try of the second rule, without the test for
+sinks, would have upsized 33 gates that drive only leaf buffers and that
+read over 100 ps at SS in the round's two-corner session, though they met
+the TT limit in sign-off; it was stopped before it wrote anything. The
+chain's ``make signoff THREADS=8`` was run again in the same clone at
+commit 8ac1f36 (run ``signoff-ninth``). Only the ECO round and the stages
+after it ran again::
+
+    eco: reading sign-off parasitics
+    eco: before, worst setup 22.6 ps, worst hold 3.4 ps
+    eco: 1 clock gates with load slew over 100 ps
+    eco: scan_en buffered, 9 loads moved behind a buffer and a hold cell
+    eco: clock gate g_port[5].u_output_port.u_data_gate.u_cell to ICGx5_ASAP7_75t_SL, load slew 111.9 ps before, 58.6 ps after
+    eco: 14 new cells
+    eco: 29 nets changed, wires of 15 of them cleared, 29 nets to route
+    eco: 29 nets routed in 1 attempts
+
+Sign-off of ``signoff-ninth`` gave SIGNOFF FAIL with 27 checks passing,
+``slack`` and ``electrical`` among them, and two failing::
+
+    FAIL  clocks       14 of 16 items passed, 1339 s
+            fail slew/func/TT: 63.469 ps (at most 60), g_port[4].u_input_port.stage_data[1][141]$_DFF_P_/CLK; 7 of 11952 pins over
+            fail slew/shift/TT: 63.469 ps (at most 60), g_port[4].u_input_port.stage_data[1][141]$_DFF_P_/CLK; 7 of 11952 pins over
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail port_skew_ns: 0.049681 (at most 0.03)
+
+Both stand in ``signoff/pending`` with their figures. The seven pins over
+the slew limit lie on leaf nets of the tree as built, which the round does
+not resize. The register that sets the port skew was not traced. Main
+figures of ``signoff-ninth``: setup +22.6 ps at SS, hold +5.0 ps at FF,
+both modes; 50,601 cells at synthesis and 54,688 placed; utilization
+51.03%; clock network power 5.103 mW and total 60.90 mW at full load; drop
+1.50% of 0.7 V; mutants 28 of 30 and 19 of 20; coverage 100% of lines and
+branches.
+
+The own checks of ``signoff-ninth`` all passed: SLVT cells 2.66%, gated
+flops 97.73%, clock insertion largest 324.8 ps at SS, 1,795 hold buffers,
+idle power 12.54% and partial 25.86% of full load, drop 1.26% on VDD and
+1.50% on VSS, all eight scan chains shifted at their recorded lengths on
+the final netlist, and no control output unknown after reset. The own
+checks of ``signoff-eighth`` were stopped unfinished, to start the ECO
+round.
+
+Scan enable paths
+-----------------
+
+Before release 1.2 both modes held ``scan_en`` by case analysis, so
+sign-off timed no path from it. In release 1.2 mode ``shift`` times it
+against its 3.0 ns budget (constraints/shift.sdc). ``make
+scan-enable-report`` times every scan-enable pin from ``scan_en`` with the
+chain's sign-off parasitics, one corner a session. It found 12,260 pins
+(scan flip-flops and clock gates) and timed each at SS and FF. Arrivals
+count from the clock edge and include the 3.0 ns budget.
+
+.. list-table:: ``scan_en`` paths
+   :header-rows: 1
+
+   * - Run, corner
+     - Worst setup slack
+     - Latest arrival
+     - Worst hold slack
+     - Earliest arrival
+   * - ``signoff-eighth``, SS
+     - +5,013.1 ps
+     - 5,025.3 ps
+     - -65.4 ps
+     - 260.3 ps
+   * - ``signoff-eighth``, FF
+     - +5,675.1 ps
+     - 4,353.5 ps
+     - -30.8 ps
+     - 175.5 ps
+   * - ``signoff-ninth``, SS
+     - +4,798.1 ps
+     - 5,240.3 ps
+     - +101.9 ps
+     - 405.5 ps
+   * - ``signoff-ninth``, FF
+     - +5,559.4 ps
+     - 4,469.2 ps
+     - +54.7 ps
+     - 250.0 ps
+
+The latest arrival is at ``u_regfile.rx_count_q[3][18]`` and the worst hold
+at ``p5_tx_flit[64]`` in both runs. In ``signoff-eighth`` sign-off read the
+same endpoint worst, -65.5 ps at SS and -41.4 ps at FF; at FF the report
+read 10.6 ps better than sign-off, and the cause of that difference was not
+found. In ``signoff-ninth`` sign-off's ``slack`` check passed in both modes
+at every corner. The report's first version read -197.8 ps at FF, because
+it read the constraints without the clock tree flag, so the budget counted
+from an ideal clock; it now sets the flag as the flow does after the tree.
+``make scan-enable-report-selftest`` runs it under the func constraints,
+where ``scan_en`` is held, and it fails as it must ("no max path from
+scan_en is timed").
+
+Excerpts
+--------
+
+``runs/release-1.2/`` holds the check lines of both sign-off runs
+(``signoff-eighth.txt``, ``signoff-ninth.txt``), the worst shift hold path
+at SS of ``signoff-eighth`` (``shift-hold-SS-eighth.txt``) and the scan
+enable report of ``signoff-ninth`` (``scan-enable-ninth.txt``), cut from
+the runs' logs and reports.

@@ -42,17 +42,28 @@ reviewed as O1 to O5 in the design review). The pin windows keep their
 places relative to the die, so the SoC must take the pins from release
 1.1's LEF abstract.
 
-Release 1.2 is release 1.1 with functional ECO 1: a head flit read with a
-double error is dropped with the rest of its packet, and `ID` reads
-0x5842_0101 (the interface's revisions). It is made as an ECO on release
-1.1's final database, with the RTL, model and testbench changes kept as
-patches in `eco/` that make applies to a copy, and its own sign-off
-configuration `signoff/xbar_eco1.toml`. Its pins, pin order, outline, LEF
-abstract and SDC are release 1.1's. Release 1.2 is not signed off: its
-bench and the mutants of its patched lines pass under sign-off, but its
-layout stage has not yet produced a routed database without violations
-([runs/eco1.rst](runs/eco1.rst)), and `make signoff` has not run for both
-releases.
+Release 1.2 keeps a flit read with a double error inside its packet, so
+that the clean packets behind it are delivered, other inputs' packets for
+the same output VC do not wait for it, and a packet reaches its receiver
+with the flit in error or not at all (the interface's double errors), and
+`ID` reads 0x5842_0101. It also times `scan_en` in mode `shift`. It is a
+new layout from the RTL with the full flow, not an ECO, so every hand-off
+view is new. Release 1.2 is not signed off. Run
+`signoff-ninth` ([runs/release-1.2.rst](runs/release-1.2.rst)) built it in
+a fresh clone with an empty build folder and an empty HOME, `make place gds
+handoff-views views power-sources THREADS=8` at commit 9bd415f and `make
+signoff THREADS=8` at commits 4151b7a (run `signoff-eighth`) and 8ac1f36,
+where only the ECO round and the stages after it ran again. Its verdict is
+SIGNOFF FAIL with 27 checks passing, `bench`, `faults`, `slack`,
+`electrical`, `gatesim`, `equiv`, `drc` and `lvs` among them, and two
+failing: clock slew 63.5 ps at TT against 60 ps at 7 of 11,952 clock pins
+(`clocks`), and port register skew 49.7 ps against 30 ps (`goals`). Both
+stand in `signoff/pending` with their cause. `scan_en` is timed in mode
+`shift` and meets setup and hold at every corner.
+
+The scripts, patches and sign-off configurations of functional ECO 1, an
+ECO on release 1.1's database that release 1.2 no longer uses, stay under
+`eco/`, outside the build and CI. They run as of commit d044cc8.
 
 Release 1.0 is signed off at commit c3d972c on the 166.32 um die. Run
 `signoff-fourth` ([runs/release-1.0.rst](runs/release-1.0.rst)) gave
@@ -70,51 +81,59 @@ Release 1.0 is run `signoff-fourth` at commit c3d972c, with its power and
 drop measured again over the full-load window in run `power-window-1.0`.
 Release 1.1 is run `signoff-seventh` at commit e939c4e, with its sign-off,
 its idle and partial power runs and its own checks.
+Release 1.2 is run `signoff-ninth` at commit 8ac1f36, with its sign-off, its
+idle and partial power runs and its own checks.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes |
-| Throughput per output | 100% | 100% | 100% |
-| Head latency | at most 9 cycles | 6 cycles | 6 cycles |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO |
-| Utilization | 52% | 51.19% | 50.98% |
-| Outline | at most 1.2:1, die at most 26,245 um2 (27,663 for 1.0) | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) |
-| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) |
-| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over |
-| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW |
-| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) |
-| DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations |
-| RTL comparison, equivalence, gate-level simulation | pass | pass | pass |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) |
-| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) |
-| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked |
-| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked |
-| Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|---|
+| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes | setup +22.6 ps at SS, hold +5.0 ps at FF, both modes; `scan_en` timed in shift |
+| Throughput per output | 100% | 100% | 100% | 100% |
+| Head latency | at most 9 cycles | 6 cycles | 6 cycles | 6 cycles |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO | 50,601 at synthesis, 54,688 after the tree, repair and ECO |
+| Utilization | 52% | 51.19% | 50.98% | 51.03% |
+| Outline | at most 1.2:1, die at most 26,245 um2 (27,663 for 1.0) | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | 2.66% (own check) |
+| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) | 97.73% (own check) |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | largest 324.8 ps (own check), mean 265.5 ps at SS (sign-off) |
+| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps | 49.7 ps, missed |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over | 63.5 ps, 7 of 11,952 pins over, missed |
+| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW | 5.103 mW |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | 1,795 (own check) |
+| DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
+| RTL comparison, equivalence, gate-level simulation | pass | pass | pass | pass |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.26% VDD, 1.50% VSS (own check) |
+| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) | 60.90 mW, 38.62 mW in the macros (estimate) |
+| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | 12.54%, no macro clocked |
+| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | 25.86%, only port 0's macros clocked |
+| Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
-main figures of run `signoff-seventh`, written by `signoff run --record`,
+main figures of run `signoff-ninth`, written by `signoff run --record`,
 and the next run's record check compares with it.
 
 ## What is open
 
-- Release 1.2's ECO route has not yet ended without violations. An
-  incremental route of the 821 changed nets stops with DRT-1231 at two
-  untouched scan enable pins, and then ends with 203 violations beside the
-  new cells, which routing the nets that they name again does not remove.
-  Routing every signal net again ends clean, but misses the
-  `nets_rerouted` target ([runs/eco1.rst](runs/eco1.rst)).
-- Release 1.2's `cells_removed` target (1,300, from the patch plan) is
-  expected to miss, because the plan counted too little fill under the new
-  cells (1,390 removed in the second route run's placement).
-- Two double-error cases on a tail bit, which release 1.2 leaves as release
-  1.1 has them, can still end a packet early or merge two packets at one
-  output (design review E1 to E3). The end receiver must discard a packet
-  that holds a flit with a double error.
+- Release 1.2 misses two targets in run `signoff-ninth`: clock slew 63.5 ps
+  at TT against 60 ps at 7 of 11,952 clock pins, worst
+  `g_port[4].u_input_port.stage_data[1][141]`, on leaf nets of the tree as
+  built; and port register skew 49.7 ps against 30 ps, whose register was
+  not traced. The clock tree stage's lift now moves at most eight late
+  sinks onto one tap, and after its 8 moves 110 late sinks stayed in place
+  ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- Release 1.2's `make signoff` did not run as one uninterrupted chain: the
+  stages ran at commit 9bd415f, sign-off at 4151b7a, and the ECO round, the
+  stages after it and sign-off again at 8ac1f36, in the same fresh clone.
+  A chain from a clean checkout at the last commit has not run.
+- The flow's own timing of `scan_en` in shift reads hold met where
+  sign-off read misses of up to 65.5 ps (run `signoff-eighth`); the cause
+  was not found. The ECO round's buffer and hold cell on the port are sized
+  from sign-off's figure, and `make scan-enable-report` read 10.6 ps more
+  hold slack at FF than sign-off on the same database.
+- The double-error cases run in the bench at `NUM_VC` 3. At `NUM_VC` 6 the
+  `secded` test passed once, in a copy with the bench's constant edited,
+  which the repository does not hold.
 - Mutant 94 (an input port's region gate enable stuck open) survives. It
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
@@ -128,10 +147,11 @@ and the next run's record check compares with it.
   both directions, where sign-off's drop check then read 1.87%. Offsets off
   the axes and the diagonal were not run
   ([runs/bump-offsets.rst](runs/bump-offsets.rst)).
-- The ECO round's incremental route stopped with DRT-1231 on the release
-  1.0 database at an untouched scan input across a gcell line. The cause
-  is not removed, and the round falls back to routing every signal net
-  again on such a stop ([runs/eco-round.rst](runs/eco-round.rst)).
+- The ECO round's incremental route stops with DRT-1231 at an untouched
+  scan-enable or scan input pin, on release 1.0's database and again on
+  release 1.2's (run `signoff-eighth`). The cause is not removed, and the
+  round falls back to routing every signal net again on such a stop
+  ([runs/eco-round.rst](runs/eco-round.rst)).
 - A scan hop of 86 um from an ungated allocator flop to `p5_tx_valid`
   read 323 ps of slew against 320 ps once routed (run `signoff-sixth`).
   The ECO round now upsizes such a driver, but the stitcher still makes
@@ -181,18 +201,17 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in three lanes side by side: testbench with mutants and coverage, the model cross-check and the ECO's bench on its patched copy (6 threads); self-tests of the own checks and of the ECO's patch check; flow through global placement with its checks, placement, then early sign-off beside the floorplan check and its self-test (`THREADS`) |
+| `make ci` | The test command, in three lanes side by side: testbench with mutants and coverage, then the model cross-check (6 threads); self-tests of the own checks; flow through global placement with its checks, placement, then early sign-off beside the floorplan check and its self-test (`THREADS`) |
 | `make bench` | Testbench on the RTL |
 | `make model` | Murphi models (not in CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make cts`, `make route`, `make final` | Clock tree, global and detailed route, fill and the final database |
 | `make eco` | Timing ECO round on the final database, with sign-off's parasitics once a sign-off run has extracted them |
 | `make gds`, `make handoff-views` | GDS, and the LEF abstract, netlist, SPEF and Liberty view of each corner (SS, TT, FF) and the SDC of each mode, read back with OpenROAD and OpenSTA |
-| `make eco1-src`, `make eco1-bench` | The patched copy of release 1.2's sources under `build/eco1/src`, and its bench under sign-off |
-| `make eco1` | Functional ECO 1 on release 1.1's final database: synthesis of the patched copy, the patch, placement, repair and incremental route, GDS and hand-off views, in `build/eco1`. The release's database is only read |
 | `make routed-picture` | The layout picture above, from the final database |
 | `make own-checks` | The project's own checks on the current build; fails when one cannot run |
-| `make signoff` | Every stage of release 1.1 from a clean checkout, then its sign-off run, idle and partial power runs and own checks beside the ECO's build, then the same runs and checks on release 1.2 (`signoff/xbar_eco1.toml`) |
+| `make signoff` | Every stage from a clean checkout, then the sign-off run, the idle and partial power runs and the own checks |
+| `make scan-enable-report`, `make scan-enable-report-selftest` | Setup and hold of `scan_en` to every scan-enable pin in mode `shift` at SS and FF, with the sign-off run's parasitics, and the report run under the func constraints, where it must fail |
 
 `THREADS` (default 8) sets the thread count of every flow stage and of `make bench-ci`, and runs
 repeat exactly at a fixed count. `make signoff` took 3 hours 27 minutes
