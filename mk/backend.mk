@@ -187,3 +187,17 @@ scan-enable-report-selftest:
 	if grep -q '^FAIL  scan_enable_timing' $(BACKEND_REPORTS)/scan_enable_selftest.txt; then \
 	  grep '^FAIL' $(BACKEND_REPORTS)/scan_enable_selftest.txt; echo "scan-enable-report-selftest: rejected as expected"; \
 	else echo "scan-enable-report-selftest: FAIL, the report passed with scan_en held"; exit 1; fi
+
+# Port register clock arrivals and register clock slew, a diagnostic
+# Each corner is read in a session of its own, with sign-off's parasitics.
+# PORT_CLOCK_SIGNOFF can point at another run's sign-off folder.
+PORT_CLOCK_SIGNOFF ?= $(SIGNOFF_OUT)
+.PHONY: port-clock-report
+port-clock-report:
+	@mkdir -p $(BACKEND_REPORTS)
+	@for corner in SS TT FF; do \
+	  OWN_ODB=$(BACKEND_RESULTS)/6_final.odb OWN_CORNER=$$corner OWN_SPEF=$(PORT_CLOCK_SIGNOFF)/parasitics/$$corner.spef \
+	    openroad -no_init -no_splash -exit -threads 1 -log $(BACKEND_REPORTS)/port_clock_$$corner.txt \
+	    scripts/port_clock_report.tcl > /dev/null || exit 1; \
+	  grep -E '^port_clock_report: (clk|hclk) registers' $(BACKEND_REPORTS)/port_clock_$$corner.txt; \
+	done

@@ -195,11 +195,10 @@ proc split_far_sinks { clock distance } {
   return $added
 }
 
-# Put a delay buffer ahead of clock gates whose port registers come early
-# The port registers must stay within 30 ps of the register mean, and the
-# gated branches of some output ports arrive 20 to 29 ps early.
-proc delay_early_gates { clock offset } {
-  set register_mean [mean_arrival [all_registers -clock_pins -clock [get_clocks $clock]]]
+# Return the latest arrivals of each clock gate's port registers
+# The result maps a gate's name to the arrivals of the port registers that
+# it reaches through buffers only.
+proc gate_port_arrivals { clock } {
   set gates [dict create]
   set clock_registers [dict create]
   foreach cell [all_registers -cells -clock [get_clocks $clock]] {
@@ -222,8 +221,16 @@ proc delay_early_gates { clock offset } {
       }
     }
   }
+  return $gates
+}
+
+# Put a delay buffer ahead of clock gates whose port registers come early
+# The port registers must stay within 30 ps of the register mean, and the
+# gated branches of some output ports arrive 20 to 29 ps early.
+proc delay_early_gates { clock offset } {
+  set register_mean [mean_arrival [all_registers -clock_pins -clock [get_clocks $clock]]]
   set added 0
-  dict for {gate_name arrivals} $gates {
+  dict for {gate_name arrivals} [gate_port_arrivals $clock] {
     set gate_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     if { $gate_mean > $register_mean - $offset } {
       continue
@@ -235,6 +242,57 @@ proc delay_early_gates { clock offset } {
     incr added
   }
   return $added
+}
+
+# Move the clock pin of a gate whose port registers come late up the tree
+# The tree builder can put a gate at the end of a chain of delay buffers,
+# and port 5's output data registers then came 34 ps after the register
+# mean (placement estimate at SS), the latest port registers of the block.
+# Moving registers out from under their gate one by one loaded the gate's
+# own output and made the rest later. A gate whose port registers' mean
+# is more than the given offset after the register mean is joined instead
+# to the input net of the buffer up its chain whose arrival brings that
+# mean nearest the register mean, within the given distance of the gate.
+# Only buffers are passed, so the gate keeps its clock.
+proc advance_late_gates { clock offset max_distance } {
+  set register_mean [mean_arrival [all_registers -clock_pins -clock [get_clocks $clock]]]
+  set moved 0
+  dict for {gate_name arrivals} [gate_port_arrivals $clock] {
+    set gate_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if { $gate_mean <= $register_mean + $offset } {
+      continue
+    }
+    set clock_pin [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name==CLK"]
+    set own [get_property $clock_pin arrival_max_rise]
+    set best ""
+    set best_error [expr {abs($gate_mean - $register_mean)}]
+    set current $clock_pin
+    for { set level 0 } { $level < 16 } { incr level } {
+      set input [clock_buffer_input $current]
+      if { $input eq "" } {
+        break
+      }
+      set estimate [expr {$gate_mean - ($own - [get_property $input arrival_max_rise])}]
+      set near [expr {[tap_distance [get_nets -of_objects $input] $clock_pin] <= $max_distance}]
+      if { $near && abs($estimate - $register_mean) < $best_error } {
+        set best $input
+        set best_error [expr {abs($estimate - $register_mean)}]
+        set best_offset [expr {$estimate - $register_mean}]
+      }
+      set current $input
+    }
+    if { $best eq "" } {
+      puts [format "cts: %s, %d port registers %.1f ps after the mean, no nearer tap" $gate_name [llength $arrivals] [expr {$gate_mean - $register_mean}]]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net [get_nets -of_objects $best]]
+    puts [format "cts: %s, %d port registers %.1f ps after the mean, moved to %s, %+.1f ps estimated there" $gate_name \
+      [llength $arrivals] [expr {$gate_mean - $register_mean}] [get_full_name [get_nets -of_objects $best]] $best_offset]
+    incr moved
+  }
+  return $moved
 }
 
 # Return the input pin of the buffer that drives a pin's net, or nothing
@@ -266,6 +324,16 @@ proc macro_gate_clock { macro_pin } {
   return ""
 }
 
+# Return whether a clock gate drives a net
+proc gate_output { net } {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if { [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Move late sinks up the tree
 # A sink is a port register's clock pin, a register clock pin over the
 # insertion cap, or the clock pin of a macro's gate judged by the macro pins
@@ -277,7 +345,10 @@ proc macro_gate_clock { macro_pin } {
 # sink, because sinks joined to a distant tap had a clock slew of 132 ps at
 # TT, against 60 ps. A tap takes at most per_net moved sinks in all rounds,
 # because 100 moved sinks on one clock gate's output gave a clock slew of
-# 471 to 574 ps at SS.
+# 471 to 574 ps at SS. A clock gate's output is no tap: eight registers
+# moved onto port 5's output data gate read 108 ps of slew at SS and made
+# the gate later for the registers left behind its leaf buffers, so a late
+# gate is moved as a whole (advance_late_gates).
 proc lift_late_sinks { rounds cap max_distance per_net } {
   set port_registers [dict create]
   foreach cell [concat [get_fanout -flat -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
@@ -349,7 +420,7 @@ proc lift_late_sinks { rounds cap max_distance per_net } {
           }
           set estimate [expr {$sink_arrival - ($own - [get_property $input arrival_max_rise])}]
           set near [expr {[tap_distance [get_nets -of_objects $input] $pin] <= $max_distance}]
-          if { $near && abs($estimate - $mean) < $best_error } {
+          if { $near && ![gate_output [get_nets -of_objects $input]] && abs($estimate - $mean) < $best_error } {
             set best $input
             set best_error [expr {abs($estimate - $mean)}]
           }

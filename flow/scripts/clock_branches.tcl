@@ -233,7 +233,7 @@ proc rebuild_ungated_branch { clock size match_master master } {
 # Size the cells that drive the rebuilt branches
 # Each cell takes the smallest size whose worst slew at its loads stays
 # within the limit, the leaf buffers first and the clock gates above them
-# next.
+# next, and the leaves of one gate then take the largest size among them.
 proc size_branch_drivers { slew_limit } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -250,7 +250,29 @@ proc size_branch_drivers { slew_limit } {
   set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
   set counts [dict create]
   foreach inst $leaves {
-    dict incr counts [size_to_slew $inst Y $buffer_sizes $slew_limit]
+    size_to_slew $inst Y $buffer_sizes $slew_limit
+  }
+
+  # Give the leaves of one gate one size, the largest that any of them needs
+  # Sized one by one, a leaf with fewer loads took a smaller buffer and came
+  # up to 13 ps later than the others of its gate (port 5's output data
+  # registers, placement estimate at SS).
+  foreach gate [register_gates] {
+    set gate_leaves {}
+    set largest 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match clkleaf_* [$inst getName]] } {
+        lappend gate_leaves $inst
+        set largest [expr {max($largest, [lsearch $buffer_sizes [[$inst getMaster] getName]])}]
+      }
+    }
+    foreach inst $gate_leaves {
+      $inst swapMaster [$db findMaster [lindex $buffer_sizes $largest]]
+    }
+  }
+  foreach inst $leaves {
+    dict incr counts [[$inst getMaster] getName]
   }
   foreach inst [register_gates] {
     dict incr counts [size_to_slew $inst GCLK $gate_sizes $slew_limit]

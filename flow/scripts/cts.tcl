@@ -29,6 +29,9 @@ puts "cts: [trim_ungated_chain clk 25.0] delay buffers taken out of the ungated 
 puts "cts: [split_far_sinks clk 25.0] leaf buffers added for far sinks"
 puts "cts: [delay_early_gates clk 15.0] clock gates delayed"
 estimate_parasitics -placement
+puts "cts: [advance_late_gates clk 15.0 40.0] clock gates moved up the tree"
+estimate_parasitics -placement
+
 puts "cts: [lift_late_sinks 3 340.0 25.0 8] sink moves in all"
 report_worst_slack -max
 report_worst_slack -min

@@ -103,15 +103,20 @@ proc buffer_scan_enable { block } {
 # the limit at TT. A gate that also drives sinks, and whose loads read over
 # 100 ps at SS, takes the first larger size whose loads read 40 ps or less
 # there, the stage's sizing target, or the largest.
+proc pin_slew { pin } {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if { $slew ne "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
 proc load_slew { cell } {
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] -filter "direction==input"] {
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property $pin $property]
-      if { $slew ne "" && $slew > $worst } {
-        set worst $slew
-      }
-    }
+    set worst [expr {max($worst, [pin_slew $pin])}]
   }
   return $worst
 }
@@ -152,8 +157,133 @@ proc upsize_gates { cells } {
 }
 set gates_to_upsize [slow_gates]
 puts "eco: [llength $gates_to_upsize] clock gates with load slew over 100 ps"
+
+# Find the leaf buffers whose registers see a slow clock edge
+# A leaf of the tree stage groups up to 24 registers by cuts through their
+# box, and a group can take two clusters some 20 um apart. Routed, the far
+# cluster of one such leaf read 62.9 ps of clock slew at TT against 60 ps
+# (68.7 ps at SS), with the leaf at BUFx12 already, since the wire to it
+# sets the edge. On such a net slew at SS is only some 10% over that at TT,
+# so a leaf whose register clock pins read over 55 ps at SS is split.
+proc slow_leaves { limit } {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match ICG* $ref] || [string match fakeregfile* $ref] || [pin_slew $pin] <= $limit } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if { [string match BUF* [get_property $cell ref_name]] } {
+        dict set found [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Split a leaf's loads into two clusters and give the far one a buffer
+# The clusters are two means of the load places, seeded by the two loads
+# furthest apart. The new buffer is the leaf's own cell, at the far
+# cluster's centre, fed from the leaf's input net, so both halves keep the
+# leaf's place in the tree.
+proc split_leaf { block name } {
+  set leaf [$block findInst $name]
+  set output [[$leaf findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [cell_centre [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+  set seed_a [lindex $loads 0]
+  set seed_b [lindex $loads 1]
+  set widest -1
+  foreach first $loads {
+    foreach second $loads {
+      set distance [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+      if { $distance > $widest } {
+        set widest $distance
+        set seed_a $first
+        set seed_b $second
+      }
+    }
+  }
+  set centres [list [lrange $seed_a 1 2] [lrange $seed_b 1 2]]
+  for { set round 0 } { $round < 8 } { incr round } {
+    set groups [list {} {}]
+    foreach load $loads {
+      lassign $load iterm x y
+      set near 0
+      set best 1e18
+      foreach index {0 1} {
+        lassign [lindex $centres $index] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if { $distance < $best } {
+          set best $distance
+          set near $index
+        }
+      }
+      lset groups $near [concat [lindex $groups $near] [list $load]]
+    }
+    set centres {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      lappend centres [list [expr {$sum_x / max(1, [llength $group])}] [expr {$sum_y / max(1, [llength $group])}]]
+    }
+  }
+  lassign [cell_centre $leaf] leaf_x leaf_y
+  set far 0
+  set far_distance -1
+  foreach index {0 1} {
+    lassign [lindex $centres $index] centre_x centre_y
+    set distance [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}]
+    if { [llength [lindex $groups $index]] > 0 && $distance > $far_distance } {
+      set far $index
+      set far_distance $distance
+    }
+  }
+  set group [lindex $groups $far]
+  if { [llength $group] == [llength $loads] } {
+    return 0
+  }
+  set master [$leaf getMaster]
+  set inst [odb::dbInst_create $block $master clksplit_$name]
+  lassign [lindex $centres $far] centre_x centre_y
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clksplit_${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  foreach load $group {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "eco: leaf %s split, %d of its %d loads to clksplit_%s %.1f um away" $name [llength $group] [llength $loads] $name \
+    [ord::dbu_to_microns $far_distance]]
+  return [llength $group]
+}
+proc cell_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves_to_split [slow_leaves 55.0]
+puts "eco: [llength $leaves_to_split] leaf buffers with register clock slew over 55 ps"
+
 set scan_enable_loose [scan_enable_loose $block]
-if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 && !$scan_enable_loose && [llength $gates_to_upsize] == 0 } {
+if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 && !$scan_enable_loose && [llength $gates_to_upsize] == 0 \
+  && [llength $leaves_to_split] == 0 } {
   puts "eco: nothing to repair"
   exit
 }
@@ -192,6 +322,9 @@ if { $scan_enable_loose } {
   puts "eco: scan_en buffered, [buffer_scan_enable $block] loads moved behind a buffer and a hold cell"
 }
 upsize_gates $gates_to_upsize
+foreach name $leaves_to_split {
+  split_leaf $block $name
+}
 
 # Upsize the driver of each slew or load miss
 # The stages repair slew with a 10% margin on estimated wires, and a long
@@ -384,6 +517,7 @@ lassign [worst_slacks] func_setup_slow func_hold_slow func_setup_fast func_hold_
 read_sdc $::env(SHIFT_SDC)
 lassign [worst_slacks] shift_setup_slow shift_hold_slow shift_setup_fast shift_hold_fast
 puts "eco: after, [llength [limit_misses $reports/6_eco_limits_after.rpt]] pins over their slew or load limit"
+puts "eco: after, [llength [slow_leaves 55.0]] leaf buffers with register clock slew over 55 ps"
 puts [format "eco: after, func setup %.1f/%.1f ps, func hold %.1f/%.1f ps, shift setup %.1f/%.1f ps, shift hold %.1f/%.1f ps (slow/fast)" \
   $func_setup_slow $func_setup_fast $func_hold_slow $func_hold_fast \
   $shift_setup_slow $shift_setup_fast $shift_hold_slow $shift_hold_fast]
