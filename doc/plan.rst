@@ -443,9 +443,11 @@ gate:
    registers in proportion to the number of groups that each will hold.
 3. Each group gets one leaf buffer at its centre, fed from the gate.
 4. Each leaf buffer takes the smallest size from BUFx2 to BUFx12 whose
-   worst slew at its registers is within 40 ps at SS, and each gate the
-   smallest of ICGx2 to ICGx5 whose worst slew at its leaf buffers is
-   within that limit.
+   worst slew at its registers is within 40 ps at SS, and the leaves of
+   one gate then all take the largest size among them, so that a leaf with
+   fewer registers does not come later than its neighbours. Each gate
+   takes the smallest of ICGx2 to ICGx5 whose worst slew at its leaf
+   buffers is within that limit.
 
 Every gated register is then two cells below the root tree (its gate and
 its leaf buffer), until the adjustments below add a buffer ahead of a few
@@ -520,10 +522,31 @@ in this order:
    net reaches across the die.
 3. A clock gate whose port registers arrive more than 15 ps before the
    register mean gets a BUFx4 ahead of its clock pin.
-4. A port register, macro clock gate or register over 340 ps that arrives
+4. A clock gate whose port registers arrive more than 15 ps after the
+   register mean moves, as a whole, to the input of a buffer further up its
+   own chain, within 40 um, the one that brings their mean nearest the
+   register mean.
+5. A port register, macro clock gate or register over 340 ps that arrives
    more than 20 ps after its clock's mean moves to the input of a buffer
    further up its own chain, within 25 um, the one that brings it nearest
-   the mean. No register leaves its clock gate.
+   the mean, at most eight to one buffer input. A clock gate's output is no
+   such input, since registers moved there load the gate and make the rest
+   of its registers later. No register leaves its clock gate.
+
+A group of 24 registers can fall in two clusters some 20 um apart, and the
+far cluster's clock edge is then set by the wire, whatever the leaf's size.
+The ECO round on the routed database (``flow/scripts/eco.tcl``) splits
+every leaf whose register clock pins read over 55 ps of slew at SS with
+the flow's extraction: the cluster further from the leaf moves to a copy
+of the leaf at its centre, fed from the leaf's input net. On such a net
+the slew at SS is only about 10% over that at TT, where the limit of
+60 ps applies.
+
+Sign-off measures the port registers of each mode at each corner, and
+the goal of 30 ps takes the largest. In mode ``shift`` ``scan_en`` is
+timed and reaches every scan flip-flop, so there every register is a port
+register, and the goal then covers the spread of the whole ``clk`` tree.
+The adjustments above balance the port registers of ``func`` only.
 
 In idle, the root tree, the clock pins of the gates and the ungated branch
 toggle in every cycle, and a gated branch toggles only in the cycles in

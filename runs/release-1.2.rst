@@ -150,6 +150,140 @@ the final netlist, and no control output unknown after reset. The own
 checks of ``signoff-eighth`` were stopped unfinished, to start the ECO
 round.
 
+Clock slew and port skew (``signoff-tenth``)
+--------------------------------------------
+
+The build folder of ``signoff-ninth`` was gone, so the stages of commit
+fbc929a ran again in the working checkout on this machine, at eight
+threads, and repeated ``signoff-eighth``'s tree figures exactly (the lift
+moved 8 sinks, 110 late sinks left; output port registers 37.1 ps from
+their mean, estimate at SS). Their ECO round stopped with a Tcl error
+after ``flow/scripts/eco.tcl`` was edited under it, so its final database
+before the round served as the study case. Sign-off's ``clocks`` check on
+that database (``--only clocks``, run ``clocks-pre-eco``) lists each
+mode's port registers at each corner::
+
+    port_skew/func/SS/clk: 0.037092 ns (at most 0.053333), p5_tx_flit[60]$_SDFF_PN0_/CLK at 0.3029, mean 0.2658; 0 of 1642 port registers over
+    port_skew/shift/SS/clk: 0.049768 ns (at most 0.5), g_port[0].u_input_port.sram_count[0][4]$_SDFF_PN0_/CLK at 0.2161, mean 0.2658; 0 of 11844 port registers over
+    slew/func/TT: 81.203 ps (at most 60), p5_tx_flit[120]$_SDFF_PN0_/CLK; 15 of 11952 pins over
+
+``port_skew_ns`` is the largest of these items, and in release 1.2 it is
+the ``shift`` one: with ``scan_en`` timed, every one of the 11,844 ``clk``
+scan flip-flops is on a port path there, so the figure is the spread of
+the whole ``clk`` tree, and its earliest register, six ``sram_count``
+flops behind a ``BUFx2`` leaf of a small gate, sets it. That is why the
+figure rose from 22.2 ps in release 1.1, where ``shift`` held ``scan_en``,
+to 49.9 and 49.7 ps, and why upsizing port 5's data gate in
+``signoff-ninth`` moved it by 0.2 ps only. In ``func`` the port registers
+reached 37.1 ps, all of them port 5's output data registers. Their gate
+is an ``ICGx2`` whose leaves had been sized one by one (``BUFx4`` with 13
+registers beside ``BUFx6f`` with 22, 13 ps apart), and the lift had moved
+eight of its registers onto the gate's own output, where they read 108 ps
+of slew at SS and loaded the gate for the rest.
+
+The clock slew misses at TT, once the ECO round has upsized that gate, lie
+on leaves whose 21 or 22 registers fall in two clusters about 20 um apart.
+``clkleaf_176`` (``BUFx12``) sits at one cluster of
+``g_port[4].u_input_port.stage_data[1]``; the other cluster reads 62.9 ps
+at TT and 68.7 ps at SS with the flow's extraction (sign-off: 63.5 ps at
+TT in ``signoff-ninth``), the near one 23 to 47 ps. The edge is set by the
+wire, so the leaf's size cannot mend it, and at SS the slew is only 9%
+over that at TT. The placement estimate read 32.2 ps at TT for the same
+pins.
+
+Commit 7c24d56 changes the tree stage and the ECO round
+(``flow/scripts/clock_branches.tcl``, ``clock_adjust.tcl``, ``cts.tcl``,
+``eco.tcl``): the leaves of a gate take one size, the largest that any
+of them needs; a gate's output is no tap for the lift; a gate whose port
+registers come more than 15 ps late moves up its chain as a whole; and
+the ECO round splits each leaf whose register clock pins read over 55 ps
+at SS, moving the far cluster to a copy of the leaf fed from the leaf's
+input net. ``make port-clock-report`` (``scripts/port_clock_report.tcl``)
+lists, at each corner, the port registers furthest from the mean as the
+constraints' helper measures them and the slowest register clock edges;
+it is a diagnostic, not a check.
+
+A side run (``cts-balance``) took the same tree stage input through the
+new tree stage, routing and the new ECO round, at four and six threads.
+Figures with the flow's extraction, before and after its ECO round, beside
+those of fbc929a's database before its round (sign-off's for the ranges
+and the slew, the round's own for slack):
+
+.. list-table:: Side run ``cts-balance``
+   :header-rows: 1
+
+   * - Figure
+     - Before the change (``clocks-pre-eco``)
+     - Tree stage, estimate
+     - Routed, before the ECO round
+     - After the ECO round
+   * - ``clk`` port registers, func, SS
+     - -24.1 to +37.1 ps
+     - -20.0 to +23.0 ps
+     - -24.2 to +18.6 ps
+     - -23.9 to +18.9 ps
+   * - All ``clk`` registers, SS
+     - -49.8 to +37.1 ps
+     - -47.3 to +32.4 ps
+     - -50.0 to +48.2 ps
+     - -49.7 to +35.8 ps
+   * - Slowest register clock edge, TT
+     - 81.2 ps
+     - 46.6 ps
+     - 56.2 ps
+     - 42.4 ps
+   * - Setup at SS, hold at FF (flow's timing)
+     - +21.0, -4.7 ps
+     -
+     - +20.7, -5.5 ps
+     - +20.7, +4.6 ps
+
+The round split ten leaves (4 to 10 registers each moved, 17 to 27 um
+away) and routed its 209 changed nets in one attempt.
+
+A second side run (``cts-balance-all``) balanced the gated branches of all
+registers as well, delaying or moving up every gate whose registers' mean
+lay over 20 ps from the register mean (74 gates delayed, 7 moved up). At
+the tree stage it narrowed all ``clk`` registers to -28.4 to +33.2 ps
+(estimate at SS), but widened the input port registers to 27.3 ps. Its
+global route ended at setup +20.0 ps and hold +5.1 ps; it was stopped in
+detailed routing to free the cores for the release chain, so its routed
+spread is not known, and it was not taken into the flow. In
+``cts-balance`` routing widened the late side of the whole tree by 16 ps
+over the estimate, which a balance of gate means alone does not reach.
+
+Release chain (``signoff-tenth``)
+---------------------------------
+
+A fresh clone at commit 7c24d56 with an empty build folder and an empty
+HOME ran ``make signoff THREADS=8`` once, uninterrupted, from synthesis to
+the own checks (22:34 to after 02:24, the cores shared with the side runs
+for its first two hours). The ECO round split ten leaves, upsized one scan
+driver, added 119 cells and routed its 249 changed nets in one attempt;
+after it the round read func setup +6.5/+279.8 ps and hold +21.3/+3.2 ps
+(slow/fast).
+
+Sign-off gave SIGNOFF FAIL with 27 checks passing, ``slack``,
+``electrical``, ``bench``, ``faults``, ``gatesim``, ``equiv``, ``drc``,
+``lvs`` and ``routing`` among them. ``clocks`` passed every item and failed
+only on the two pending rows of ``signoff-ninth`` for clock slew, under
+which nothing failed any more; they were removed from ``signoff/pending``
+after the run. ``goals`` is open on ``port_skew_ns``. From the ``clocks``
+items::
+
+    port_skew/func/SS/clk 0.029652 ns (at most 0.053333), credit_return[7]$_SDFF_PN0_/CLK at 0.2409, mean 0.2706; 0 of 1642 port registers over
+    slew/func/TT 45.361 ps (at most 60), g_port[4].u_input_port.stage_data[0][325]$_DFF_P_/CLK; 0 of 11952 pins over
+    port_skew/shift/SS/clk 0.048716 ns (at most 0.5), g_port[0].u_input_port.sram_count[0][4]$_SDFF_PN0_/CLK at 0.2219, mean 0.2706; 0 of 11844 port registers over
+
+Main figures of ``signoff-tenth``: setup +6.5 ps at SS and hold +3.2 ps at
+FF in both modes; 50,601 cells at synthesis and 54,577 placed; utilization
+51.05%; clock mean arrival 270.6 ps at SS; clock network power 5.225 mW and
+total 61.02 mW at full load; drop 1.50% of 0.7 V; mutants 93.3% and 95%;
+coverage 100% of lines and branches. ``make scan-enable-report`` on the
+same database: setup +4,760.2 ps at SS and +5,576.9 ps at FF, hold
++109.4 ps at SS and +26.4 ps at FF. The own checks were still running when
+this record was written; their log is the chain's.
+
 Scan enable paths
 -----------------
 
@@ -205,8 +339,10 @@ scan_en is timed").
 Excerpts
 --------
 
-``runs/release-1.2/`` holds the check lines of both sign-off runs
-(``signoff-eighth.txt``, ``signoff-ninth.txt``), the worst shift hold path
+``runs/release-1.2/`` holds the check lines of the sign-off runs
+(``signoff-eighth.txt``, ``signoff-ninth.txt``, ``signoff-tenth.txt``), the
+port skew and slew items of ``signoff-tenth`` (``clocks-tenth.txt``) and its
+scan enable report (``scan-enable-tenth.txt``), the worst shift hold path
 at SS of ``signoff-eighth`` (``shift-hold-SS-eighth.txt``) and the scan
 enable report of ``signoff-ninth`` (``scan-enable-ninth.txt``), cut from
 the runs' logs and reports.

@@ -102,3 +102,8 @@ eco1-route-all,2026-12-21,3427c9c,eco,,,,,0,,,"experiment on the placed ECO data
 flow-1.2-first,2026-12-22,uncommitted,eco,,,-0.0353,,,,,"release 1.2 stages in the working checkout, 8 threads: the lift put 100 port-5 output registers on their clock gate (clock slew 471 to 574 ps at SS); the ECO round stopped at clkleaf_681/A, ICGx5 has no larger size; see release-1.2.rst"
 signoff-eighth,2026-12-22,4151b7a,signoff,0.0226,0,-0.0655,,0,54674,9188,"fresh clone, make place gds handoff-views views power-sources at 9bd415f then make signoff at 4151b7a, 8 threads: SIGNOFF FAIL, 25 passed; shift hold from scan_en -65.5 ps at SS, port_buffers at scan_en, clock slew 82.3 ps at TT, port skew 49.9 ps; see release-1.2.rst"
 signoff-ninth,2026-12-22,8ac1f36,signoff,0.0226,0,0.0050,,0,54688,9189,"same clone, make signoff at 8ac1f36: ECO round buffers scan_en and upsizes port 5's data clock gate; SIGNOFF FAIL, 27 passed; clock slew 63.5 ps at TT at 7 pins, port skew 49.7 ps; see release-1.2.rst"
+flow-fbc929a-again,2026-12-22,fbc929a,eco,0.0210,0,-0.0047,,0,,,"stages of fbc929a again in the working checkout, 8 threads, on a new machine: tree figures equal to signoff-eighth's; the ECO round stopped with a Tcl error after eco.tcl was edited under it, and its final database before the round is the study case; see release-1.2.rst"
+clocks-pre-eco,2026-12-22,fbc929a,signoff,,,,,,,,"signoff --only clocks on flow-fbc929a-again's final database before the ECO round: clk port registers 37.1 ps from the mean in func at SS and 49.8 ps in shift, where all 11,844 clk registers are port registers; clock slew 81.2 ps at TT; see release-1.2.rst"
+cts-balance,2026-12-22,uncommitted,eco,0.0207,0,0.0046,,0,,,"side run with 7c24d56's tree stage and ECO round from flow-fbc929a-again's tree, 4 and 6 threads: func port registers -23.9 to +18.9 ps at SS, all clk registers -49.7 to +35.8 ps, slowest clock edge 42.4 ps at TT (flow's extraction); see release-1.2.rst"
+cts-balance-all,2026-12-22,uncommitted,grt,0.0200,0,0.0051,,,,,"as cts-balance with every gate balanced on all its registers: all clk registers -28.4 to +33.2 ps at the tree stage (estimate at SS), input port registers 27.3 ps; stopped in detailed routing; see release-1.2.rst"
+signoff-tenth,2026-12-22,7c24d56,signoff,0.0065,0,0.0032,,0,54577,9195,"fresh clone, one uninterrupted make signoff THREADS=8: SIGNOFF FAIL, 27 passed; clocks passed every item (slew 45.4 ps at TT, func port registers 29.7 ps at SS) and failed only on two stale pending rows; goals open, port_skew_ns 48.7 ps from mode shift; see release-1.2.rst"

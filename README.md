@@ -48,18 +48,21 @@ the same output VC do not wait for it, and a packet reaches its receiver
 with the flit in error or not at all (the interface's double errors), and
 `ID` reads 0x5842_0101. It also times `scan_en` in mode `shift`. It is a
 new layout from the RTL with the full flow, not an ECO, so every hand-off
-view is new. Release 1.2 is not signed off. Run
-`signoff-ninth` ([runs/release-1.2.rst](runs/release-1.2.rst)) built it in
-a fresh clone with an empty build folder and an empty HOME, `make place gds
-handoff-views views power-sources THREADS=8` at commit 9bd415f and `make
-signoff THREADS=8` at commits 4151b7a (run `signoff-eighth`) and 8ac1f36,
-where only the ECO round and the stages after it ran again. Its verdict is
-SIGNOFF FAIL with 27 checks passing, `bench`, `faults`, `slack`,
-`electrical`, `gatesim`, `equiv`, `drc` and `lvs` among them, and two
-failing: clock slew 63.5 ps at TT against 60 ps at 7 of 11,952 clock pins
-(`clocks`), and port register skew 49.7 ps against 30 ps (`goals`). Both
-stand in `signoff/pending` with their cause. `scan_en` is timed in mode
-`shift` and meets setup and hold at every corner.
+view is new. Release 1.2 is not signed off. Run `signoff-tenth`
+([runs/release-1.2.rst](runs/release-1.2.rst)) built it with one
+uninterrupted `make signoff THREADS=8` at commit 7c24d56, in a fresh clone
+with an empty build folder and an empty HOME; later commits change only
+documents and records. Its verdict is SIGNOFF FAIL with 27 checks passing,
+`bench`, `faults`, `slack`, `electrical`, `gatesim`, `equiv`, `drc` and
+`lvs` among them. Every item of `clocks` passed, clock slew at TT (45.4 ps
+against 60 ps) and the `func` port registers (29.7 ps against 30 ps at SS)
+among them, and the check failed only on two rows of `signoff/pending`
+that no longer had a miss under them, which the list no longer holds.
+`goals` is open: `port_skew_ns` reads 48.7 ps against 30 ps, because in
+mode `shift` `scan_en` reaches every scan flip-flop, so that every `clk`
+register counts as a port register there, and the row in
+`signoff/pending` gives that cause. `scan_en` is timed in mode `shift`
+and meets setup and hold at every corner.
 
 The scripts, patches and sign-off configurations of functional ECO 1, an
 ECO on release 1.1's database that release 1.2 no longer uses, stay under
@@ -81,51 +84,59 @@ Release 1.0 is run `signoff-fourth` at commit c3d972c, with its power and
 drop measured again over the full-load window in run `power-window-1.0`.
 Release 1.1 is run `signoff-seventh` at commit e939c4e, with its sign-off,
 its idle and partial power runs and its own checks.
-Release 1.2 is run `signoff-ninth` at commit 8ac1f36, with its sign-off, its
+Release 1.2 is run `signoff-tenth` at commit 7c24d56, with its sign-off, its
 idle and partial power runs and its own checks.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes | setup +22.6 ps at SS, hold +5.0 ps at FF, both modes; `scan_en` timed in shift |
+| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes | setup +6.5 ps at SS, hold +3.2 ps at FF, both modes; `scan_en` timed in shift |
 | Throughput per output | 100% | 100% | 100% | 100% |
 | Head latency | at most 9 cycles | 6 cycles | 6 cycles | 6 cycles |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO | 50,601 at synthesis, 54,688 after the tree, repair and ECO |
-| Utilization | 52% | 51.19% | 50.98% | 51.03% |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO | 50,601 at synthesis, 54,577 after the tree, repair and ECO |
+| Utilization | 52% | 51.19% | 50.98% | 51.05% |
 | Outline | at most 1.2:1, die at most 26,245 um2 (27,663 for 1.0) | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | 2.66% (own check) |
-| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) | 97.73% (own check) |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | largest 324.8 ps (own check), mean 265.5 ps at SS (sign-off) |
-| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps | 49.7 ps, missed |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over | 63.5 ps, 7 of 11,952 pins over, missed |
-| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW | 5.103 mW |
-| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | 1,795 (own check) |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | see own checks below |
+| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) | see own checks below |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | mean 270.6 ps at SS (sign-off); largest: see own checks below |
+| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps | 29.7 ps in `func`; 48.7 ps in `shift`, where every register is a port register, missed |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over | 45.4 ps, 0 of 11,952 pins over |
+| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW | 5.225 mW |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | see own checks below |
 | DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
 | RTL comparison, equivalence, gate-level simulation | pass | pass | pass | pass |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.26% VDD, 1.50% VSS (own check) |
-| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) | 60.90 mW, 38.62 mW in the macros (estimate) |
-| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | 12.54%, no macro clocked |
-| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | 25.86%, only port 0's macros clocked |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.50% (sign-off); per rail: see own checks below |
+| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) | 61.02 mW, 38.63 mW in the macros (estimate) |
+| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | see own checks below |
+| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | see own checks below |
 | Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
+The own checks of run `signoff-tenth` were still running when this table
+was written: the cells marked "see own checks below" are not yet read for
+release 1.2, and the chain's log holds their result.
+
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
-main figures of run `signoff-ninth`, written by `signoff run --record`,
+main figures of run `signoff-tenth`, written by `signoff run --record`,
 and the next run's record check compares with it.
 
 ## What is open
 
-- Release 1.2 misses two targets in run `signoff-ninth`: clock slew 63.5 ps
-  at TT against 60 ps at 7 of 11,952 clock pins, worst
-  `g_port[4].u_input_port.stage_data[1][141]`, on leaf nets of the tree as
-  built; and port register skew 49.7 ps against 30 ps, whose register was
-  not traced. The clock tree stage's lift now moves at most eight late
-  sinks onto one tap, and after its 8 moves 110 late sinks stayed in place
-  ([runs/release-1.2.rst](runs/release-1.2.rst)).
-- Release 1.2's `make signoff` did not run as one uninterrupted chain: the
-  stages ran at commit 9bd415f, sign-off at 4151b7a, and the ECO round, the
-  stages after it and sign-off again at 8ac1f36, in the same fresh clone.
-  A chain from a clean checkout at the last commit has not run.
+- Release 1.2 misses the port register skew goal in run `signoff-tenth`:
+  48.7 ps against 30 ps, set in mode `shift` by
+  `g_port[0].u_input_port.sram_count[0]`, early, since every `clk`
+  register is a port register there. The tree stage balances the `func`
+  port registers only (29.7 ps at SS); a side run that balanced every gate
+  on all its registers was stopped in routing, and in the side run that was
+  routed, routing widened the late side of the whole tree by 16 ps over
+  its estimate ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- Sign-off of `signoff-tenth` reads SIGNOFF FAIL, not OPEN, because its
+  pending list still held the two clock slew rows of `signoff-ninth`,
+  which it reported as having nothing under them. The rows were removed
+  after the run; sign-off has not run again on the list as it now stands.
+- Hold at FF is met with +3.2 ps in `signoff-tenth`, under the ECO round's
+  5 ps margin: the round read +3.2 ps after its own routing and does not
+  repair again after it.
 - The flow's own timing of `scan_en` in shift reads hold met where
   sign-off read misses of up to 65.5 ps (run `signoff-eighth`); the cause
   was not found. The ECO round's buffer and hold cell on the port are sized
@@ -138,10 +149,6 @@ and the next run's record check compares with it.
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
   enforces ([runs/mutants.rst](runs/mutants.rst)).
-- Hold at FF is met with +5.0 ps to spare in release 1.1, at the 5 ps
-  margin that the ECO round repairs to. The round judges its repair on the
-  final stage's extraction with the new nets estimated
-  ([runs/eco-round.rst](runs/eco-round.rst)).
 - The drop was signed off with a VDD bump at the die centre. The early
   analysis at 18 other offsets peaked at 3.30% with the array 15 um off in
   both directions, where sign-off's drop check then read 1.87%. Offsets off
@@ -211,6 +218,7 @@ counts as signed off.
 | `make routed-picture` | The layout picture above, from the final database |
 | `make own-checks` | The project's own checks on the current build; fails when one cannot run |
 | `make signoff` | Every stage from a clean checkout, then the sign-off run, the idle and partial power runs and the own checks |
+| `make port-clock-report` | The port registers furthest from their clock's mean and the slowest register clock edges at SS, TT and FF, with the sign-off run's parasitics (a diagnostic) |
 | `make scan-enable-report`, `make scan-enable-report-selftest` | Setup and hold of `scan_en` to every scan-enable pin in mode `shift` at SS and FF, with the sign-off run's parasitics, and the report run under the func constraints, where it must fail |
 
 `THREADS` (default 8) sets the thread count of every flow stage and of `make bench-ci`, and runs
