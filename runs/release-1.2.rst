@@ -281,8 +281,15 @@ FF in both modes; 50,601 cells at synthesis and 54,577 placed; utilization
 total 61.02 mW at full load; drop 1.50% of 0.7 V; mutants 93.3% and 95%;
 coverage 100% of lines and branches. ``make scan-enable-report`` on the
 same database: setup +4,760.2 ps at SS and +5,576.9 ps at FF, hold
-+109.4 ps at SS and +26.4 ps at FF. The own checks were still running when
-this record was written; their log is the chain's.
++109.4 ps at SS and +26.4 ps at FF.
+
+The own checks of ``signoff-tenth`` all passed: SLVT cells 2.68%, gated
+flops 97.73%, clock insertion largest 339.9 ps at SS over 11,976 sinks,
+1,679 hold buffers, idle power 12.49% and partial 25.75% of full load, drop
+1.26% on VDD and 1.50% on VSS, all eight scan chains shifted at their
+recorded lengths on the final netlist, and no control output unknown after
+reset. The largest insertion rose from 324.8 ps in ``signoff-ninth``
+toward the 350 ps cap.
 
 Scan enable paths
 -----------------

@@ -58,7 +58,7 @@ documents and records. Its verdict is SIGNOFF FAIL with 27 checks passing,
 against 60 ps) and the `func` port registers (29.7 ps against 30 ps at SS)
 among them, and the check failed only on two rows of `signoff/pending`
 that no longer had a miss under them, which the list no longer holds.
-`goals` is open: `port_skew_ns` reads 48.7 ps against 30 ps, because in
+Every own check passed. `goals` is open: `port_skew_ns` reads 48.7 ps against 30 ps, because in
 mode `shift` `scan_en` reaches every scan flip-flop, so that every `clk`
 register counts as a port register there, and the row in
 `signoff/pending` gives that cause. `scan_en` is timed in mode `shift`
@@ -95,25 +95,21 @@ idle and partial power runs and its own checks.
 | Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO | 50,601 at synthesis, 54,577 after the tree, repair and ECO |
 | Utilization | 52% | 51.19% | 50.98% | 51.05% |
 | Outline | at most 1.2:1, die at most 26,245 um2 (27,663 for 1.0) | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | see own checks below |
-| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) | see own checks below |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | mean 270.6 ps at SS (sign-off); largest: see own checks below |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | 2.68% of 54,579 cells (own check) |
+| Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) | 97.73% (own check) |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | largest 339.9 ps at SS over 11,976 sinks (own check), mean 270.6 ps at SS (sign-off) |
 | Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps | 29.7 ps in `func`; 48.7 ps in `shift`, where every register is a port register, missed |
 | Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over | 45.4 ps, 0 of 11,952 pins over |
 | Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW | 5.225 mW |
-| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | see own checks below |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | 1,679 (own check) |
 | DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
 | RTL comparison, equivalence, gate-level simulation | pass | pass | pass | pass |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.50% (sign-off); per rail: see own checks below |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.26% VDD, 1.50% VSS (own check) |
 | Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) | 61.02 mW, 38.63 mW in the macros (estimate) |
-| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | see own checks below |
-| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | see own checks below |
+| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | 12.49%, no macro clocked |
+| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | 25.75%, only port 0's macros clocked |
 | Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | 100% lines, 100% branches |
-
-The own checks of run `signoff-tenth` were still running when this table
-was written: the cells marked "see own checks below" are not yet read for
-release 1.2, and the chain's log holds their result.
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
