@@ -21,7 +21,9 @@ release 1.2, and the table gives where release 1.1 differs.
      - Differences
    * - Release 1.1
      - 0x5842_0100
-     - Every flit read with a double error is forwarded as read
+     - A flit read with a double error is used as read, as a clean flit is.
+       A drop ends only at a tail, and a head during it is dropped with
+       ``PKT``
    * - Release 1.2
      - 0x5842_0101
      - A flit read with a double error stays inside its packet. Such a head
