@@ -30,16 +30,12 @@ $(BACKEND_STAMPS)/$(1).sha: $(2) FLOW_FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
-# Use sign-off's parasitics in the ECO only when they were extracted from the present final database
-ECO_SPEF_FRESH := $(shell test -f $(SIGNOFF_OUT)/parasitics/SS.spef -a $(SIGNOFF_OUT)/parasitics/SS.spef -nt $(BACKEND_RESULTS)/6_final.odb && echo yes)
-ECO_SPEF_FILES := $(if $(ECO_SPEF_FRESH),$(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef)
-
 $(eval $(call backend_stamp,cts_tree,$(BACKEND_RESULTS)/4_place.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts_tree.tcl))
 $(eval $(call backend_stamp,cts,$(BACKEND_RESULTS)/5_cts_tree.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_branches.tcl $(BACKEND_SCRIPTS)/clock_adjust.tcl))
 $(eval $(call backend_stamp,grt,$(BACKEND_RESULTS)/5_cts.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/grt.tcl))
 $(eval $(call backend_stamp,route,$(BACKEND_RESULTS)/5_grt.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/drt.tcl))
 $(eval $(call backend_stamp,final,$(BACKEND_RESULTS)/5_route.odb $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/finish.tcl))
-$(eval $(call backend_stamp,eco,$(BACKEND_COMMON) $(BACKEND_SCRIPTS)/eco.tcl $(ECO_SPEF_FILES)))
+$(eval $(call backend_stamp,eco,$(BACKEND_COMMON) $(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_balance.tcl))
 $(eval $(call backend_stamp,gds,$(BACKEND_RESULTS)/6_final.def $(BACKEND_SCRIPTS)/gds.py))
 $(eval $(call backend_stamp,views,$(BACKEND_RESULTS)/6_final.def $(BACKEND_RESULTS)/6_final.v $(BACKEND_COMMON) $(BACKEND_SCRIPTS)/views.tcl))
 
@@ -54,17 +50,26 @@ $(eval $(call backend_stage,5_cts_tree.odb,cts_tree,cts_tree.tcl,5_cts_tree))
 $(eval $(call backend_stage,5_cts.odb,cts,cts.tcl,5_cts))
 $(eval $(call backend_stage,5_grt.odb,grt,grt.tcl,5_grt))
 $(eval $(call backend_stage,5_route.odb,route,drt.tcl,5_route))
-$(eval $(call backend_stage,6_final.odb,final,finish.tcl,6_final))
+# Final stage
+# Its views are kept as 6_finish.*, so that the ECO round always starts
+# from them and gives the same database however often it runs.
+FINAL_VIEWS := odb def v spef
+$(BACKEND_RESULTS)/6_finish.odb: $(BACKEND_STAMPS)/final.sha
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	$(BACKEND_RUN) -log $(BACKEND_LOGS)/6_final.log $(BACKEND_SCRIPTS)/finish.tcl
+	for view in $(FINAL_VIEWS); do cp $(BACKEND_RESULTS)/6_final.$$view $(BACKEND_RESULTS)/6_finish.$$view.new; done
+	for view in $(FINAL_VIEWS); do mv $(BACKEND_RESULTS)/6_finish.$$view.new $(BACKEND_RESULTS)/6_finish.$$view; done
 
 # ECO round on the final database
-# It rewrites the final views in place when it finds setup or hold to repair,
-# and leaves them alone otherwise.
-$(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.sha | $(BACKEND_RESULTS)/6_final.odb
+# It starts from the final stage's views and rewrites 6_final.* when it
+# finds something to repair or balance.
+$(BACKEND_STAMPS)/eco.done: $(BACKEND_STAMPS)/eco.sha $(BACKEND_STAMPS)/final.sha $(BACKEND_RESULTS)/6_finish.odb
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
-	ECO_SPEF_SLOW='$(word 1,$(abspath $(ECO_SPEF_FILES)))' ECO_SPEF_FAST='$(word 2,$(abspath $(ECO_SPEF_FILES)))' \
-	  $(BACKEND_RUN) -log $(BACKEND_LOGS)/6_eco.log $(BACKEND_SCRIPTS)/eco.tcl
+	rm -f $@
+	for view in $(FINAL_VIEWS); do cp $(BACKEND_RESULTS)/6_finish.$$view $(BACKEND_RESULTS)/6_final.$$view; done
+	$(BACKEND_RUN) -log $(BACKEND_LOGS)/6_eco.log $(BACKEND_SCRIPTS)/eco.tcl
 	touch $@
-$(BACKEND_RESULTS)/6_final.def $(BACKEND_RESULTS)/6_final.v: $(BACKEND_STAMPS)/eco.done ;
+$(addprefix $(BACKEND_RESULTS)/6_final.,$(FINAL_VIEWS)): $(BACKEND_STAMPS)/eco.done ;
 
 # GDS from the final DEF and the kit's cell layouts
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/gds.sha
@@ -135,7 +140,7 @@ final-paths:
 .PHONY: cts route final eco gds handoff-views routed-picture signoff
 cts: $(BACKEND_RESULTS)/5_cts.odb
 route: $(BACKEND_RESULTS)/5_route.odb
-final: $(BACKEND_RESULTS)/6_final.odb
+final: $(BACKEND_RESULTS)/6_finish.odb
 eco: $(BACKEND_STAMPS)/eco.done
 gds: $(BACKEND_RESULTS)/6_final.gds
 handoff-views: $(BACKEND_RESULTS)/6_final.gds handoff-readback

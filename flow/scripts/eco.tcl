@@ -4,18 +4,9 @@ source [file dirname [info script]]/setup.tcl
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 
-# Annotate parasitics
-# Sign-off's own extraction is used when it was made from this database,
-# because it counts via resistance, which the flow's rules leave out.
-if { $::env(ECO_SPEF_SLOW) ne "" } {
-  puts "eco: reading sign-off parasitics"
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  puts "eco: reading the final stage's parasitics"
-  foreach corner $flow_corners {
-    read_spef -corner $corner $results/6_final.spef
-  }
+# Annotate the final stage's parasitics
+foreach corner $flow_corners {
+  read_spef -corner $corner $results/6_final.spef
 }
 
 set ::clock_tree_built 1
@@ -281,9 +272,13 @@ proc cell_centre { inst } {
 set leaves_to_split [slow_leaves 55.0]
 puts "eco: [llength $leaves_to_split] leaf buffers with register clock slew over 55 ps"
 
+# Balance the clk registers' arrivals
+source [file dirname [info script]]/clock_balance.tcl
+set unbalanced [clock_balance::report_outliers "eco: before,"]
+
 set scan_enable_loose [scan_enable_loose $block]
 if { $worst_setup >= 0 && $worst_hold >= 5.0 && [llength $misses] == 0 && !$scan_enable_loose && [llength $gates_to_upsize] == 0 \
-  && [llength $leaves_to_split] == 0 } {
+  && [llength $leaves_to_split] == 0 && $unbalanced == 0 } {
   puts "eco: nothing to repair"
   exit
 }
@@ -325,6 +320,7 @@ upsize_gates $gates_to_upsize
 foreach name $leaves_to_split {
   split_leaf $block $name
 }
+puts "eco: [clock_balance::run {eco:}] clock cells changed to balance the registers"
 
 # Upsize the driver of each slew or load miss
 # The stages repair slew with a 10% margin on estimated wires, and a long
@@ -518,6 +514,8 @@ read_sdc $::env(SHIFT_SDC)
 lassign [worst_slacks] shift_setup_slow shift_hold_slow shift_setup_fast shift_hold_fast
 puts "eco: after, [llength [limit_misses $reports/6_eco_limits_after.rpt]] pins over their slew or load limit"
 puts "eco: after, [llength [slow_leaves 55.0]] leaf buffers with register clock slew over 55 ps"
+read_sdc $::env(FLOW_SDC)
+clock_balance::report_outliers "eco: after,"
 puts [format "eco: after, func setup %.1f/%.1f ps, func hold %.1f/%.1f ps, shift setup %.1f/%.1f ps, shift hold %.1f/%.1f ps (slow/fast)" \
   $func_setup_slow $func_setup_fast $func_hold_slow $func_hold_fast \
   $shift_setup_slow $shift_setup_fast $shift_hold_slow $shift_hold_fast]
