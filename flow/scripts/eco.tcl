@@ -317,10 +317,13 @@ if { $scan_enable_loose } {
   puts "eco: scan_en buffered, [buffer_scan_enable $block] loads moved behind a buffer and a hold cell"
 }
 upsize_gates $gates_to_upsize
+# The balance goes first, while every clock net still has its extracted
+# parasitics: a split leaf's new net has none until it is routed, so its
+# registers would read early and keep their gate from its larger size.
+puts "eco: [clock_balance::run {eco:}] clock cells changed to balance the registers"
 foreach name $leaves_to_split {
   split_leaf $block $name
 }
-puts "eco: [clock_balance::run {eco:}] clock cells changed to balance the registers"
 
 # Upsize the driver of each slew or load miss
 # The stages repair slew with a 10% margin on estimated wires, and a long
