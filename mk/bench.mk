@@ -5,7 +5,7 @@ BENCH_LOG := build/tb/signoff-bench.log
 BENCH_CI_OUT := build/signoff-ci
 BENCH_CI_LOG := build/tb/signoff-ci.log
 
-.PHONY: bench bench-ci model-check model-check-selftest bench-cases bench-trace-case
+.PHONY: bench bench-ci bench-vc6 model-check model-check-selftest bench-cases bench-trace-case
 
 # Run the bench under signoff and print its verdict
 bench:
@@ -27,6 +27,12 @@ bench-ci:
 	if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -qE '^SIGNOFF (PASS|PARTIAL) '; then \
 		echo "bench-ci: FAIL"; exit 1; \
 	fi
+
+# Run the double-error and core reset tests at NUM_VC 6 on a copy of the sources
+# BENCH_VC6_PATCH applies a patch to the copy, such as a fault of tests/faults.
+BENCH_VC6_PATCH ?=
+bench-vc6:
+	@OUT=build/bench-vc6 TESTS="secded core_reset" BENCH_VC6_PATCH='$(BENCH_VC6_PATCH)' THREADS=$(THREADS) scripts/bench_vc6.sh
 
 # Replay the newest workload log through the reference model at both VC counts of the bench
 model-check: model-check-selftest

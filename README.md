@@ -138,9 +138,11 @@ and the next run's record check compares with it.
   was not found. The ECO round's buffer and hold cell on the port are sized
   from sign-off's figure, and `make scan-enable-report` read 10.6 ps more
   hold slack at FF than sign-off on the same database.
-- The double-error cases run in the bench at `NUM_VC` 3. At `NUM_VC` 6 the
-  `secded` test passed once, in a copy with the bench's constant edited,
-  which the repository does not hold.
+- The double-error cases run in CI at `NUM_VC` 3 only. `make bench-vc6`
+  runs the `secded` and `core_reset` tests at `NUM_VC` 6 on a copy of the
+  sources with the bench's constant and the top's default set to 6, and
+  both pass there on the sources of commit ed9da2d. It is not part of
+  `make ci`.
 - Mutant 94 (an input port's region gate enable stuck open) survives. It
   changes only which flip-flops are clocked, never an output, and the
   testbench may not look inside the design, which sign-off's bench check
@@ -206,6 +208,7 @@ counts as signed off.
 |---|---|
 | `make ci` | The test command, in three lanes side by side: testbench with mutants and coverage, then the model cross-check (6 threads); self-tests of the own checks; flow through global placement with its checks, placement, then early sign-off beside the floorplan check and its self-test (`THREADS`) |
 | `make bench` | Testbench on the RTL |
+| `make bench-vc6` | The `secded` and `core_reset` tests at `NUM_VC` 6, under sign-off's design and bench checks on a copy of the sources in `build/bench-vc6/`; `BENCH_VC6_PATCH` applies a patch to the copy, such as a fault of `tests/faults/` |
 | `make model` | Murphi models (not in CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make cts`, `make route`, `make final` | Clock tree, global and detailed route, fill and the final database |
