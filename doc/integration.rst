@@ -312,14 +312,14 @@ port, scan pins included, has an outside share of 3.0 ns against its own
 clock. Release 1.2 times ``scan_en`` in mode ``shift`` like every other
 port, with an outside share of 3.0 ns against ``clk`` and against
 ``hclk``, for setup and hold at every corner, and meets both. The port
-drives one buffer. Its latest arrival at the scan-enable pins is 5,272.9 ps
-at SS and 4,446.1 ps at FF after the clock edge, the 3.0 ns share
-included, and its earliest 433.0 ps at SS and 231.3 ps at FF, with hold
-slack of +109.4 ps at SS and +26.4 ps at FF (``make scan-enable-report``,
-run ``signoff-tenth``). Because ``scan_en`` reaches every scan flip-flop,
-every register is a port register in mode ``shift``, and there the
-``clk`` registers reach 48.7 ps from their mean at SS (sign-off, run
-``signoff-tenth``), against 30 ps for the port registers of ``func``.
+drives one buffer. Its latest arrival at the scan-enable pins is 5,233.3 ps
+at SS and 4,469.8 ps at FF after the clock edge, the 3.0 ns share
+included, and its earliest 397.4 ps at SS and 251.0 ps at FF, with hold
+slack of +73.8 ps at SS and +46.0 ps at FF (``make scan-enable-report``,
+run ``signoff-eleventh``). Because ``scan_en`` reaches every scan
+flip-flop, every register is a port register in mode ``shift``, and there
+the ``clk`` registers reach 23.4 ps from their mean at SS, within the same
+30 ps as the port registers of ``func`` (sign-off, run ``signoff-eleventh``).
 
 The project's scan shift simulation on the final netlist shifted 6,857
 cycles through all eight chains and found each at its recorded length and

@@ -546,7 +546,32 @@ Sign-off measures the port registers of each mode at each corner, and
 the goal of 30 ps takes the largest. In mode ``shift`` ``scan_en`` is
 timed and reaches every scan flip-flop, so there every register is a port
 register, and the goal then covers the spread of the whole ``clk`` tree.
-The adjustments above balance the port registers of ``func`` only.
+The adjustments above balance the port registers of ``func`` only, on
+wires estimated from placement. The ECO round therefore balances the whole
+tree on the routed database (``flow/scripts/clock_balance.tcl``), before
+it splits slow leaves. It measures every ``clk`` register's arrival as
+sign-off does, at SS and FF with the final stage's extraction, groups the
+registers by the cell that drives their clock pins, and moves each group
+that lies more than 24 ps from the mean by one cell change a pass:
+
+- An early group takes the LVT master of the nearest cell, from its own
+  driver up, whose subtree holds no register after the mean; a leaf with
+  no such cell above it, fed by a net of its own, takes a BUFx2 (LVT)
+  delay buffer at its input. The early groups are single BUFx2 leaves of
+  six to nine registers on an ICGx2 gate.
+- A late group takes the next larger SLVT size of its clock gate, when no
+  register under the gate is before the mean, and otherwise of its own
+  leaf. The late groups hang on ICGx2 gates that drive six BUFx12 leaves
+  over up to 37 um of wire.
+
+A change that leaves its group no nearer the mean, pushes it past the
+other side of 24 ps, or raises an early group's clock slew over 50 ps at
+SS, is taken back. Only masters change, so the estimate uses the
+extracted wires. In run ``balance-eco-first`` the earliest register read
+-24.0 ps of the mean before routing and -23.9 ps after routing and
+extraction. After routing, eleven groups on the two gates that the
+balance had not moved read up to +31.1 ps, and one other leaf +25.4 ps;
+every other group lay within 24 ps.
 
 In idle, the root tree, the clock pins of the gates and the ungated branch
 toggle in every cycle, and a gated branch toggles only in the cycles in

@@ -31,10 +31,14 @@ bench and model copied in) failed ``secded`` with 46 errors, among them::
 
 and ``registers`` and ``ahb_reset`` on the ``ID`` value (0x5842_0100 read).
 
-A side run built the bench with ``NUM_VC`` 6 (the bench's constant and the
-design's parameter edited in a copy outside the repository) and ran
-``secded``: BENCH PASS with no error, every rule met. ``core_reset`` at
-``NUM_VC`` 6 was started but not read.
+``make bench-vc6`` copies the sources into ``build/bench-vc6/``, sets
+``NUM_VC`` to 6 in the bench's constant and the top's default there, and
+runs sign-off's design and bench checks on ``secded`` and ``core_reset``.
+On the sources of commit ed9da2d both passed (run ``bench-vc6``, about two
+minutes at six threads). With each of the four faults below applied to the
+copy through ``BENCH_VC6_PATCH``, ``secded`` failed, three times on case A
+traffic that did not drain and once on case A rule c, and ``core_reset``
+passed.
 
 The four faults of ``signoff/xbar.toml`` each undo one part of the rule.
 Sign-off's ``faults`` check (``--only faults``) passed 4 of 4: the bench
@@ -291,6 +295,140 @@ recorded lengths on the final netlist, and no control output unknown after
 reset. The largest insertion rose from 324.8 ps in ``signoff-ninth``
 toward the 350 ps cap.
 
+Whole-tree balance in the ECO round (``signoff-eleventh``)
+----------------------------------------------------------
+
+In ``signoff-tenth`` the ``clk`` registers spread from -48.7 to +46.4 ps
+of their mean at SS. With sign-off's SS parasitics on that database, 350
+registers on 37 clock drivers lay beyond 30 ps.
+The late ones hang on ``ICGx2`` gates that drive six ``BUFx12`` leaves
+over up to 37 um of wire: gate ``_86022_`` read 153.2 ps of slew at its
+output at SS, and its leaves' registers +26.3 to +46.4 ps. The early ones
+hang on ``ICGx2`` gates that drive one ``BUFx2`` leaf of six to nine
+registers, among them the ``sram_count`` flops of ``clkleaf_59`` at
+-48.7 ps, on ``clkbuf_5_10_0_clk`` beside eleven other loads.
+
+Commit 172ea32 adds a balance to the ECO round
+(``flow/scripts/clock_balance.tcl``). It measures every register with
+sign-off's own helper at SS and FF on the final stage's extraction, groups
+the registers by their clock driver, and moves each group beyond 24 ps of
+the mean by one master change a pass, slower (LVT, then smaller) for an
+early group, faster (larger gate, then larger leaf) for a late one, or a
+``BUFx2`` delay buffer ahead of an early leaf that has no slower cell left
+above it. A change that gains nothing, overshoots or raises the group's
+clock slew over 50 ps at SS is taken back. Downsizing a lightly loaded
+cell made its group earlier, not later, so those steps were all taken
+back, and the three earliest leaves needed the delay buffer. The same
+commit keeps the final stage's views as ``6_finish.*`` and starts the ECO
+round from them. Before, the round rewrote ``6_final.*`` in place, and ran
+again with sign-off's parasitics at the next ``make`` call once those were
+newer than the database: run ``signoff-tenth``'s database gained two hold
+buffers after its sign-off that way, when the routed picture was drawn.
+
+.. list-table:: ``clk`` registers from their mean, SS and FF together
+   :header-rows: 1
+
+   * - Run
+     - Database, parasitics
+     - Before the balance
+     - After the balance
+   * - ``balance-estimate``
+     - ``signoff-tenth``'s final, flow's extraction, not routed again
+     - -48.7 to +46.4 ps
+     - -23.7 to +23.0 ps (118 changes, 3 delay buffers)
+   * - ``balance-eco-first``
+     - Final stage at 172ea32, routed and extracted after the round
+     - -49.0 to +51.6 ps
+     - -23.9 to +31.1 ps
+   * - ``signoff-eleventh``
+     - Final stage at ed9da2d, routed and extracted after the round
+     - -49.0 to +51.6 ps
+     - -23.2 to +23.4 ps
+
+In ``balance-eco-first`` the balance ran after the round had split nine
+slow leaves, whose new nets had no parasitics yet. Their registers read
+early, so their gates ``_86226_`` and ``_85985_`` were barred from a larger
+size, and the leaf upsizes tried in its place were taken back. Eleven
+groups on those two gates stayed late (up to +31.1 ps after routing), one
+other leaf read +25.4 ps, and the earliest register read -23.9 ps against
+-24.0 ps estimated. Commit 5e487c1 runs the balance before the split. The
+message of 5e487c1 says that every group the balance moved landed within
+0.1 ps of its estimate; the run showed that for the earliest register
+only. That chain was stopped after its ECO round.
+
+Release chain (``signoff-eleventh``)
+------------------------------------
+
+A fresh clone at commit ed9da2d (5e487c1 with the port skew row taken off
+``signoff/pending``) ran ``make signoff THREADS=8`` with an empty HOME
+(04:57 to 07:03). Its build folder held the stages of ``signoff-tenth``
+up to detailed routing, whose inputs are unchanged since 7c24d56, and
+the final stage of ``balance-eco-first``; ``make`` read their stamps and
+ran the ECO round, the GDS, the views, sign-off, the power runs and the own
+checks anew. The round made 128 clock cell changes (107 swaps to LVT,
+16 size steps on 14 clock gates, 2 on leaves, and 3 delay buffers), split
+nine leaves,
+buffered ``scan_en``, added 90 hold buffers and routed its 435 changed
+nets in one attempt. After it the round read func setup +12.8/+283.3 ps
+and hold +25.0/+5.0 ps (slow/fast).
+
+Sign-off gave SIGNOFF PASS with 29 checks passing, ``clocks`` and
+``goals`` among them. From the ``clocks`` items::
+
+    port_skew/func/SS/clk 0.021217 ns (at most 0.053333), credit_return[16]$_SDFF_PN0_/CLK at 0.2469, mean 0.2681; 0 of 1642 port registers over
+    port_skew/shift/SS/clk 0.02335 ns (at most 0.5), g_port[5].u_input_port.stage_data[2][20]$_DFF_P_/CLK at 0.2915, mean 0.2681; 0 of 11844 port registers over
+    slew/func/TT 45.306 ps (at most 60), g_port[4].u_input_port.stage_data[0][325]$_DFF_P_/CLK; 0 of 11952 pins over
+
+.. list-table:: ``signoff-tenth`` and ``signoff-eleventh``
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-tenth``
+     - ``signoff-eleventh``
+   * - Verdict
+     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``port_skew_ns`` (goal 30 ps)
+     - 48.7 ps (shift, SS)
+     - 23.4 ps (shift, SS)
+   * - ``clk`` port registers in func, SS
+     - 29.7 ps
+     - 21.2 ps
+   * - Clock slew, TT
+     - 45.4 ps
+     - 45.3 ps
+   * - Setup at SS, hold at FF
+     - +6.5 ps, +3.2 ps
+     - +12.8 ps, +5.0 ps
+   * - Clock mean arrival, SS
+     - 270.6 ps
+     - 268.1 ps
+   * - Clock network power, full load
+     - 5.225 mW
+     - 5.154 mW
+   * - Total power, full load
+     - 61.02 mW
+     - 60.95 mW
+   * - Placed cells, utilization
+     - 54,577, 51.05%
+     - 54,562, 51.05%
+   * - Drop, worst rail
+     - 1.50%
+     - 1.46%
+
+Mutants (93.3% and 95%) and coverage (100% of lines and branches) are
+unchanged.
+
+The own checks of ``signoff-eleventh`` all passed: SLVT cells 2.48%, gated
+flops 97.73%, clock insertion largest 312.6 ps at SS over 11,976 sinks
+(339.9 ps in ``signoff-tenth``), 1,659 hold buffers, idle power 12.32% and
+partial 25.58% of full load, drop 1.26% on VDD and 1.46% on VSS, all eight
+scan chains shifted at their recorded lengths on the final netlist, and no
+control output unknown after reset. ``make port-clock-report`` on the same
+database, with sign-off's parasitics, put the ``clk`` registers at -23.2 to
++23.4 ps of the mean at SS, -17.5 to +18.9 ps at TT and -15.9 to +17.1 ps
+at FF.
+
 Scan enable paths
 -----------------
 
@@ -330,9 +468,20 @@ count from the clock edge and include the 3.0 ns budget.
      - 4,469.2 ps
      - +54.7 ps
      - 250.0 ps
+   * - ``signoff-eleventh``, SS
+     - +4,799.9 ps
+     - 5,233.3 ps
+     - +73.8 ps
+     - 397.4 ps
+   * - ``signoff-eleventh``, FF
+     - +5,553.2 ps
+     - 4,469.8 ps
+     - +46.0 ps
+     - 251.0 ps
 
-The latest arrival is at ``u_regfile.rx_count_q[3][18]`` and the worst hold
-at ``p5_tx_flit[64]`` in both runs. In ``signoff-eighth`` sign-off read the
+The latest arrival is at ``u_regfile.rx_count_q[3][18]`` in every run, and
+the worst hold at ``p5_tx_flit[64]`` in the first two and at
+``p5_tx_flit[85]`` in ``signoff-eleventh``. In ``signoff-eighth`` sign-off read the
 same endpoint worst, -65.5 ps at SS and -41.4 ps at FF; at FF the report
 read 10.6 ps better than sign-off, and the cause of that difference was not
 found. In ``signoff-ninth`` sign-off's ``slack`` check passed in both modes
@@ -347,9 +496,11 @@ Excerpts
 --------
 
 ``runs/release-1.2/`` holds the check lines of the sign-off runs
-(``signoff-eighth.txt``, ``signoff-ninth.txt``, ``signoff-tenth.txt``), the
-port skew and slew items of ``signoff-tenth`` (``clocks-tenth.txt``) and its
-scan enable report (``scan-enable-tenth.txt``), the worst shift hold path
+(``signoff-eighth.txt``, ``signoff-ninth.txt``, ``signoff-tenth.txt``,
+``signoff-eleventh.txt``), the port skew and slew items of
+``signoff-tenth`` and ``signoff-eleventh`` (``clocks-tenth.txt``,
+``clocks-eleventh.txt``) and their scan enable reports
+(``scan-enable-tenth.txt``, ``scan-enable-eleventh.txt``), the worst shift hold path
 at SS of ``signoff-eighth`` (``shift-hold-SS-eighth.txt``) and the scan
 enable report of ``signoff-ninth`` (``scan-enable-ninth.txt``), cut from
 the runs' logs and reports.

@@ -107,3 +107,7 @@ clocks-pre-eco,2026-12-22,fbc929a,signoff,,,,,,,,"signoff --only clocks on flow-
 cts-balance,2026-12-22,uncommitted,eco,0.0207,0,0.0046,,0,,,"side run with 7c24d56's tree stage and ECO round from flow-fbc929a-again's tree, 4 and 6 threads: func port registers -23.9 to +18.9 ps at SS, all clk registers -49.7 to +35.8 ps, slowest clock edge 42.4 ps at TT (flow's extraction); see release-1.2.rst"
 cts-balance-all,2026-12-22,uncommitted,grt,0.0200,0,0.0051,,,,,"as cts-balance with every gate balanced on all its registers: all clk registers -28.4 to +33.2 ps at the tree stage (estimate at SS), input port registers 27.3 ps; stopped in detailed routing; see release-1.2.rst"
 signoff-tenth,2026-12-22,7c24d56,signoff,0.0065,0,0.0032,,0,54577,9195,"fresh clone, one uninterrupted make signoff THREADS=8: SIGNOFF FAIL, 27 passed; clocks passed every item (slew 45.4 ps at TT, func port registers 29.7 ps at SS) and failed only on two stale pending rows; goals open, port_skew_ns 48.7 ps from mode shift; see release-1.2.rst"
+balance-estimate,2026-12-23,uncommitted,eco,,,,,,,,"flow/scripts/clock_balance.tcl of 172ea32, before its two master-stepping procedures were merged into one, alone on signoff-tenth's final database with the flow's extraction, 4 threads, no routing: clk registers from -48.7/+46.4 to -23.7/+23.0 ps of the mean over SS and FF, 118 cell changes, 3 delay buffers; see release-1.2.rst"
+balance-eco-first,2026-12-23,172ea32,eco,0.0128,0,0.0049,,,,,"make signoff in a clone whose build held signoff-tenth's stages up to detailed routing, stopped after the ECO round: clk registers -23.9 to +31.1 ps of the mean over SS and FF after routing (flow's extraction), the late ones on two gates whose split leaves had read early before routing; see release-1.2.rst"
+signoff-eleventh,2026-12-23,ed9da2d,signoff,0.0128,0,0.0050,,0,54562,9194,"fresh clone, make signoff THREADS=8 with an empty HOME, its build holding signoff-tenth's stages up to detailed routing and balance-eco-first's final stage (inputs unchanged); ECO round, GDS, views, sign-off, power runs and own checks anew: SIGNOFF PASS, 29 passed, every own check passed; port_skew_ns 23.4 ps (shift, SS), func port registers 21.2 ps; see release-1.2.rst"
+bench-vc6,2026-12-23,ed9da2d,bench,,,,,,,,"make bench-vc6 THREADS=6 on the working checkout: secded and core_reset at NUM_VC 6 passed, 2 minutes; with each of the four faults of tests/faults applied to the copy, secded failed and core_reset passed; see release-1.2.rst"

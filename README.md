@@ -48,21 +48,19 @@ the same output VC do not wait for it, and a packet reaches its receiver
 with the flit in error or not at all (the interface's double errors), and
 `ID` reads 0x5842_0101. It also times `scan_en` in mode `shift`. It is a
 new layout from the RTL with the full flow, not an ECO, so every hand-off
-view is new. Release 1.2 is not signed off. Run `signoff-tenth`
-([runs/release-1.2.rst](runs/release-1.2.rst)) built it with one
-uninterrupted `make signoff THREADS=8` at commit 7c24d56, in a fresh clone
-with an empty build folder and an empty HOME; later commits change only
-documents and records. Its verdict is SIGNOFF FAIL with 27 checks passing,
-`bench`, `faults`, `slack`, `electrical`, `gatesim`, `equiv`, `drc` and
-`lvs` among them. Every item of `clocks` passed, clock slew at TT (45.4 ps
-against 60 ps) and the `func` port registers (29.7 ps against 30 ps at SS)
-among them, and the check failed only on two rows of `signoff/pending`
-that no longer had a miss under them, which the list no longer holds.
-Every own check passed. `goals` is open: `port_skew_ns` reads 48.7 ps against 30 ps, because in
-mode `shift` `scan_en` reaches every scan flip-flop, so that every `clk`
-register counts as a port register there, and the row in
-`signoff/pending` gives that cause. `scan_en` is timed in mode `shift`
-and meets setup and hold at every corner.
+view is new. Release 1.2 is signed off at commit ed9da2d. Run
+`signoff-eleventh` ([runs/release-1.2.rst](runs/release-1.2.rst)) ran
+`make signoff THREADS=8` in a fresh clone with an empty HOME. Its build
+folder held the stages up to detailed routing of run `signoff-tenth` and
+the final stage of run `balance-eco-first`, whose inputs are unchanged,
+and `make` ran the ECO round, the GDS, the hand-off views, sign-off, the
+power runs and the own checks anew. The verdict was SIGNOFF PASS with 29
+checks passing, and every own check passed. The ECO round now balances
+the whole `clk` tree on the routed database, so that the port register
+skew goal also holds in mode `shift`, where `scan_en` reaches every scan
+flip-flop and every register counts as a port register: 23.4 ps there and
+21.2 ps in `func`, against 30 ps. Later commits change only documents,
+records and `make bench-vc6`.
 
 The scripts, patches and sign-off configurations of functional ECO 1, an
 ECO on release 1.1's database that release 1.2 no longer uses, stay under
@@ -84,55 +82,49 @@ Release 1.0 is run `signoff-fourth` at commit c3d972c, with its power and
 drop measured again over the full-load window in run `power-window-1.0`.
 Release 1.1 is run `signoff-seventh` at commit e939c4e, with its sign-off,
 its idle and partial power runs and its own checks.
-Release 1.2 is run `signoff-tenth` at commit 7c24d56, with its sign-off, its
-idle and partial power runs and its own checks.
+Release 1.2 is run `signoff-eleventh` at commit ed9da2d, with its sign-off,
+its idle and partial power runs and its own checks.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
-| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes | setup +6.5 ps at SS, hold +3.2 ps at FF, both modes; `scan_en` timed in shift |
+| Clock | 937.5 MHz (1.06666 ns) | setup +14.8 ps at SS, hold +1.1 ps at FF, both modes | setup +16.0 ps at SS, hold +5.0 ps at FF, both modes | setup +12.8 ps at SS, hold +5.0 ps at FF, both modes; `scan_en` timed in shift |
 | Throughput per output | 100% | 100% | 100% | 100% |
 | Head latency | at most 9 cycles | 6 cycles | 6 cycles | 6 cycles |
-| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO | 50,601 at synthesis, 54,577 after the tree, repair and ECO |
+| Placed cells | about 48,000 | 46,208 logic cells at synthesis, 59,331 after the tree, repair and ECO | 46,208 at synthesis, 54,582 after the tree, repair and ECO | 50,601 at synthesis, 54,562 after the tree, repair and ECO |
 | Utilization | 52% | 51.19% | 50.98% | 51.05% |
 | Outline | at most 1.2:1, die at most 26,245 um2 (27,663 for 1.0) | 166.32 x 166.32 um die (27,662 um2), 162 x 162 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 | 162.00 x 162.00 um die (26,244 um2), 157.68 x 157.68 um core, 1:1 |
-| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | 2.68% of 54,579 cells (own check) |
+| SLVT cells | at most 35% | 6.09% of 59,331 cells (own check) | 2.83% of 54,582 cells (own check) | 2.48% of 54,562 cells (own check) |
 | Gated flops | at least 92% | 97.73% (own check) | 97.73% (own check) | 97.73% (own check) |
-| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | largest 339.9 ps at SS over 11,976 sinks (own check), mean 270.6 ps at SS (sign-off) |
-| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps | 29.7 ps in `func`; 48.7 ps in `shift`, where every register is a port register, missed |
-| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over | 45.4 ps, 0 of 11,952 pins over |
-| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW | 5.225 mW |
-| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | 1,679 (own check) |
+| Clock insertion | at most 350 ps | largest 321.6 ps at SS over 11,976 sinks (own check), mean 283.4 ps (sign-off) | largest 329.4 ps at SS over 11,976 sinks (own check), mean 259.0 ps (sign-off) | largest 312.6 ps at SS over 11,976 sinks (own check), mean 268.1 ps at SS (sign-off) |
+| Port register skew | within 30 ps of the mean | 19.8 ps | 22.2 ps | 21.2 ps in `func`; 23.4 ps in `shift`, where every register is a port register |
+| Clock slew | 60 ps at TT (sign-off) | 34.1 ps, 0 of 11,952 pins over | 52.6 ps, 0 of 11,952 pins over | 45.3 ps, 0 of 11,952 pins over |
+| Clock network power, full load | at most 8.32 mW (25% below 1.0) | 11.094 mW | 5.092 mW | 5.154 mW |
+| Hold buffers | at most 2,042 (half of 1.0's, aim) | 4,243 | 1,966 (own check) | 1,659 (own check) |
 | DRC, LVS, routing, antennas | clean | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
 | RTL comparison, equivalence, gate-level simulation | pass | pass | pass | pass |
-| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.26% VDD, 1.50% VSS (own check) |
-| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) | 61.02 mW, 38.63 mW in the macros (estimate) |
-| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | 12.49%, no macro clocked |
-| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | 25.75%, only port 0's macros clocked |
+| Static IR drop, full load | 2.4% of 0.7 V per rail | 1.859% VDD, 1.597% VSS over the window (1.63% and 1.39% over the whole run) | 1.17% VDD, 1.19% VSS, and 1.40% and 1.87% with the bump array 15 um off (run `ir-offset-sixth`) | 1.26% VDD, 1.46% VSS (own check) |
+| Full-load power | (reference for the ratios) | 66.75 mW over the window, 38.62 mW of it in the macros (estimate) | 60.94 mW, 38.65 mW in the macros (estimate) | 60.95 mW, 38.63 mW in the macros (estimate) |
+| Idle power | at most 15% of full load | 11.10% of the standard-cell power (3.12 of 28.13 mW), no macro clocked | 12.28%, no macro clocked | 12.32%, no macro clocked |
+| Partial-load power | at most 40% of full load | 23.82% (6.70 mW), only port 0's macros clocked | 25.69%, only port 0's macros clocked | 25.58%, only port 0's macros clocked |
 | Mutants | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches | 100% lines, 100% branches |
 
 The run names are rows of [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something. `runs/signoff.csv` holds the
-main figures of run `signoff-tenth`, written by `signoff run --record`,
+main figures of run `signoff-eleventh`, written by `signoff run --record`,
 and the next run's record check compares with it.
 
 ## What is open
 
-- Release 1.2 misses the port register skew goal in run `signoff-tenth`:
-  48.7 ps against 30 ps, set in mode `shift` by
-  `g_port[0].u_input_port.sram_count[0]`, early, since every `clk`
-  register is a port register there. The tree stage balances the `func`
-  port registers only (29.7 ps at SS); a side run that balanced every gate
-  on all its registers was stopped in routing, and in the side run that was
-  routed, routing widened the late side of the whole tree by 16 ps over
-  its estimate ([runs/release-1.2.rst](runs/release-1.2.rst)).
-- Sign-off of `signoff-tenth` reads SIGNOFF FAIL, not OPEN, because its
-  pending list still held the two clock slew rows of `signoff-ninth`,
-  which it reported as having nothing under them. The rows were removed
-  after the run; sign-off has not run again on the list as it now stands.
-- Hold at FF is met with +3.2 ps in `signoff-tenth`, under the ECO round's
-  5 ps margin: the round read +3.2 ps after its own routing and does not
-  repair again after it.
+- Hold at FF is met with +5.0 ps in run `signoff-eleventh`, exactly the
+  ECO round's margin: the round repairs hold to 5 ps before it routes and
+  does not repair again after its own routing and extraction.
+- The ECO round balances the `clk` tree before it splits the slow leaves,
+  and does not balance again after its own routing, where it only reports
+  the spread. In run `signoff-eleventh` every register lay within 23.4 ps
+  of the mean after routing, against the balance's target of 24 ps and the
+  goal of 30 ps. A layout whose split leaves landed further out would
+  miss without a second balance.
 - The flow's own timing of `scan_en` in shift reads hold met where
   sign-off read misses of up to 65.5 ps (run `signoff-eighth`); the cause
   was not found. The ECO round's buffer and hold cell on the port are sized
@@ -212,7 +204,7 @@ counts as signed off.
 | `make model` | Murphi models (not in CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make cts`, `make route`, `make final` | Clock tree, global and detailed route, fill and the final database |
-| `make eco` | Timing ECO round on the final database, with sign-off's parasitics once a sign-off run has extracted them |
+| `make eco` | ECO round on the final database (`6_finish.*` copied to `6_final.*`): clock tree balance, leaf splits, slew and timing repair, with the final stage's parasitics |
 | `make gds`, `make handoff-views` | GDS, and the LEF abstract, netlist, SPEF and Liberty view of each corner (SS, TT, FF) and the SDC of each mode, read back with OpenROAD and OpenSTA |
 | `make routed-picture` | The layout picture above, from the final database |
 | `make own-checks` | The project's own checks on the current build; fails when one cannot run |
