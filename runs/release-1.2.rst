@@ -419,6 +419,11 @@ Sign-off gave SIGNOFF PASS with 29 checks passing, ``clocks`` and
 Mutants (93.3% and 95%) and coverage (100% of lines and branches) are
 unchanged.
 
+``signoff run signoff/xbar.toml --release --out build/signoff-release``
+on the same build (run ``release-1.2``, 07:05 to 07:54) gave SIGNOFF PASS
+with 30 checks passing, ``record`` among them, which compared the run's
+figures with ``runs/signoff.csv`` as ``signoff-eleventh`` wrote it.
+
 The own checks of ``signoff-eleventh`` all passed: SLVT cells 2.48%, gated
 flops 97.73%, clock insertion largest 312.6 ps at SS over 11,976 sinks
 (339.9 ps in ``signoff-tenth``), 1,659 hold buffers, idle power 12.32% and
@@ -497,7 +502,8 @@ Excerpts
 
 ``runs/release-1.2/`` holds the check lines of the sign-off runs
 (``signoff-eighth.txt``, ``signoff-ninth.txt``, ``signoff-tenth.txt``,
-``signoff-eleventh.txt``), the port skew and slew items of
+``signoff-eleventh.txt``) and of the release run (``release-eleventh.txt``),
+the port skew and slew items of
 ``signoff-tenth`` and ``signoff-eleventh`` (``clocks-tenth.txt``,
 ``clocks-eleventh.txt``) and their scan enable reports
 (``scan-enable-tenth.txt``, ``scan-enable-eleventh.txt``), the worst shift hold path

@@ -111,3 +111,4 @@ balance-estimate,2026-12-23,uncommitted,eco,,,,,,,,"flow/scripts/clock_balance.t
 balance-eco-first,2026-12-23,172ea32,eco,0.0128,0,0.0049,,,,,"make signoff in a clone whose build held signoff-tenth's stages up to detailed routing, stopped after the ECO round: clk registers -23.9 to +31.1 ps of the mean over SS and FF after routing (flow's extraction), the late ones on two gates whose split leaves had read early before routing; see release-1.2.rst"
 signoff-eleventh,2026-12-23,ed9da2d,signoff,0.0128,0,0.0050,,0,54562,9194,"fresh clone, make signoff THREADS=8 with an empty HOME, its build holding signoff-tenth's stages up to detailed routing and balance-eco-first's final stage (inputs unchanged); ECO round, GDS, views, sign-off, power runs and own checks anew: SIGNOFF PASS, 29 passed, every own check passed; port_skew_ns 23.4 ps (shift, SS), func port registers 21.2 ps; see release-1.2.rst"
 bench-vc6,2026-12-23,ed9da2d,bench,,,,,,,,"make bench-vc6 THREADS=6 on the working checkout: secded and core_reset at NUM_VC 6 passed, 2 minutes; with each of the four faults of tests/faults applied to the copy, secded failed and core_reset passed; see release-1.2.rst"
+release-1.2,2026-12-23,ed9da2d,signoff,0.0128,0,0.0050,,0,54562,9194,"signoff run --release on signoff-eleventh's build, 8 threads: SIGNOFF PASS, 30 passed, record among them; see release-1.2.rst"

@@ -55,7 +55,9 @@ folder held the stages up to detailed routing of run `signoff-tenth` and
 the final stage of run `balance-eco-first`, whose inputs are unchanged,
 and `make` ran the ECO round, the GDS, the hand-off views, sign-off, the
 power runs and the own checks anew. The verdict was SIGNOFF PASS with 29
-checks passing, and every own check passed. The ECO round now balances
+checks passing, every own check passed, and `signoff run
+signoff/xbar.toml --release` on the same build gave SIGNOFF PASS with 30
+checks passing (run `release-1.2`). The ECO round now balances
 the whole `clk` tree on the routed database, so that the port register
 skew goal also holds in mode `shift`, where `scan_en` reaches every scan
 flip-flop and every register counts as a port register: 23.4 ps there and
