@@ -99,7 +99,11 @@ proc clock_balance::step { master direction } {
   if { $flavour ne $goal } {
     return ${kind}x${size}_ASAP7_75t_$goal
   }
-  set at [expr {[lsearch [sizes $kind] $size] + $offset}]
+  set at [lsearch [sizes $kind] $size]
+  if { $at < 0 } {
+    return ""
+  }
+  incr at $offset
   if { $at < 0 || $at >= [llength [sizes $kind]] } {
     return ""
   }

@@ -61,8 +61,11 @@ checks passing (run `release-1.2`). The ECO round now balances
 the whole `clk` tree on the routed database, so that the port register
 skew goal also holds in mode `shift`, where `scan_en` reaches every scan
 flip-flop and every register counts as a port register: 23.4 ps there and
-21.2 ps in `func`, against 30 ps. Later commits change only documents,
-records and `make bench-vc6`.
+21.2 ps in `func`, against 30 ps. Later commits change documents and
+records, add `make bench-vc6`, and mend the balance's step for a cell size
+outside its lists, which no clock cell of this layout has (every one is a
+listed size of `BUF` or `ICG`), so a rebuild at a later commit makes the
+same decisions.
 
 The scripts, patches and sign-off configurations of functional ECO 1, an
 ECO on release 1.1's database that release 1.2 no longer uses, stay under
