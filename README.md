@@ -64,8 +64,8 @@ flip-flop and every register counts as a port register: 23.4 ps there and
 21.2 ps in `func`, against 30 ps. Later commits change documents and
 records, add `make bench-vc6`, and mend the balance's step for a cell size
 outside its lists, which no clock cell of this layout has (every one is a
-listed size of `BUF` or `ICG`), so a rebuild at a later commit makes the
-same decisions.
+listed size of `BUF` or `ICG`). That change cannot alter this layout's
+balance, and the chain was not run again at it.
 
 The scripts, patches and sign-off configurations of functional ECO 1, an
 ECO on release 1.1's database that release 1.2 no longer uses, stay under
